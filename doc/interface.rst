@@ -29,8 +29,10 @@ Clocks and resets
      - in
      - Fabric reset, active low. Asserted asynchronously, released through a synchronizer.
 
-Each reset takes effect within three cycles of its own clock and ends three cycles
-of its own clock after release. You can reset one domain alone:
+A core reset reaches every core register, in the top and in every head, within
+6 ``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
+cycles after ``core_rst_n`` rises. A fabric reset takes effect at once and ends 3
+``fabric_clk`` cycles after ``fabric_rst_n`` rises. You can reset one domain alone:
 
 * A core reset clears every core register, both mesh copies and every head. The
   tile buffers are marked empty, queued quads are discarded and frames in
@@ -438,9 +440,12 @@ Settings and the swap
 ---------------------
 
 The mesh and each head's window have a pending copy that you write and an
-active copy in use. A write of 1 to COMMIT arms the swap and returns OKAY at
-once. The swap applies to the first tile whose first quad is accepted at
-``quad_*`` after the COMMIT write completes. That quad carries a swap mark
+active copy in use. A write of 1 to COMMIT arms the swap and returns OKAY as
+soon as the core has taken it. The swap applies to the first tile whose first
+quad is accepted at ``quad_*`` after the core took the COMMIT, which is before
+the write completes. A tile that starts while the COMMIT write is in progress
+can get either settings, so start a tile that needs the old settings before you
+issue the COMMIT write. The first quad of the new tile carries a swap mark
 through the pipeline. The mesh store swaps just before the marked quad reads
 its nodes, and each head swaps its window just before the marked quad is
 filtered. A core reset counts as a tile boundary, so a commit before the first
@@ -448,7 +453,7 @@ quad after reset applies to that quad's tile.
 
 SWAP_ARMED stays set from the COMMIT write until every head has swapped. While
 it is set, writes to MESH_PENDING, WINDOW_X, WINDOW_Y and COMMIT get ERROR.
-Reads are always allowed.
+Reads are always allowed. The pending copies keep their values after the swap.
 
 Memory self-test
 ----------------
@@ -469,7 +474,10 @@ once. The outcome depends on the state:
      - ERROR, nothing changes.
 
 A head is idle when its quad queue is empty, it is not rasterizing, no frame is
-in progress or waiting, and its output is empty. While the test runs,
+in progress or waiting, and its output is empty. QUAD_BUSY stays set for 12
+cycles after the last quad has reached the heads, so that their idle flags have
+come back. A quad accepted in the two cycles after a start waits in the top
+until the test ends. While the test runs,
 ``quad_ready`` and ``frame_valid`` stay low. The test writes and reads every
 word of every macro (eight passes of 256 words, in March C- order with
 backgrounds of all zeros and all ones). The first failing read records its
