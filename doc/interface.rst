@@ -338,7 +338,7 @@ and gets ERROR if any head answers ERROR. Reads of 0x1800 to 0x18FF get ERROR.
      - MBIST_FAIL_COUNT
      - RO
      - 0
-     - [15:0] failing reads, saturating
+     - [15:0] failing macro reads (a read that fails in two macros counts twice), saturating
 
 The frame geometry (FRAME_SIZE, ORIGIN_*, MIRROR_STEP, ROW_STEP, THRESHOLD) is
 sampled when a frame starts, so you can write it at any time and it applies
