@@ -3,7 +3,7 @@
 package pg_pkg;
 
   // Sizing
-  parameter int LANES = 16;
+  parameter int LANES = 8;
   parameter int HEADS = 8;
 
   // Coordinates
