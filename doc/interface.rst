@@ -219,7 +219,7 @@ Top registers:
    * - 0x0004
      - STATUS
      - RO
-     - 0x0000_FF00
+     - 0x0000_0000
      - [0] SWAP_ARMED, [1] MBIST_BUSY (some head), [2] MBIST_FAIL (some head), [3] QUAD_BUSY (a quad in the top's pipeline), [15:8] HEAD_IDLE, one bit a head
    * - 0x0008
      - COMMIT
@@ -262,7 +262,7 @@ and gets ERROR if any head answers ERROR. Reads of 0x1800 to 0x18FF get ERROR.
    * - 0x04
      - STATUS
      - RO
-     - 0x1
+     - 0x0
      - [0] IDLE, [1] MBIST_BUSY, [2] MBIST_DONE, [3] MBIST_FAIL, [4] FRAME_ACTIVE, [5] READ_TILE (a tile is in the read buffer), [6] FILL_TILE (the fill buffer holds a complete tile), [12:8] quads queued
    * - 0x08
      - WINDOW_X
@@ -474,7 +474,12 @@ once. The outcome depends on the state:
      - ERROR, nothing changes.
 
 A head is idle when its quad queue is empty, it is not rasterizing, no frame is
-in progress or waiting, and its output is empty. QUAD_BUSY stays set for 12
+in progress or waiting, and its output is empty. A head also clears its fill
+buffer (256 cycles) after every reset, after the self-test and whenever a buffer
+is handed to the rasterizer, and is not idle while it does. So STATUS.IDLE and
+the top's HEAD_IDLE bits rise about 260 cycles after a reset ends, not at once.
+Start the self-test between tiles: a tile that is partly received when the test
+starts is lost, because both buffers are emptied. QUAD_BUSY stays set for 12
 cycles after the last quad has reached the heads, so that their idle flags have
 come back. A quad accepted in the two cycles after a start waits in the top
 until the test ends. While the test runs,
