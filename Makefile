@@ -1,0 +1,166 @@
+# Miyakodori-PG build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all setup synth synth-head synth-top test-withdrawn-macro check-config \
+        early early-head early-top signoff signoff-head signoff-top clean-synth FORCE
+
+include tools/tools.mk
+
+TOP := miyakodori_pg
+HEAD := pg_head
+LEVELS := $(HEAD) $(TOP)
+THREADS ?= 4
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+PLATFORM := $(BUILD)/platform
+KIT := $(FLOW_HOME)/platforms/asap7
+
+all: synth
+
+# Sources: the package first, then every other file under rtl/
+RTL_FILES := rtl/pg_pkg.sv $(filter-out rtl/pg_pkg.sv,$(sort $(shell find rtl -name '*.sv')))
+
+# Standard cells at the slow corner: LVT and SLVT, and the RVT clock gate that the RTL instantiates
+CELL_GROUPS := SEQ INVBUF SIMPLE AO OA
+cell_libs = $(foreach flavor,$(2),$(foreach group,$(CELL_GROUPS), \
+    $(firstword $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_$(1)_nldm_2*.lib*))))
+SS_CELL_LIBS := $(call cell_libs,SS,LVT SLVT) $(call cell_libs,SS,RVT)
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavor,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+# Cells that synthesis and repair leave alone: the platform's crowded small cells, scan flops and
+# clock gates (placed by the flow or the RTL), flops without a scan twin, and latches
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
+
+# Macros of the design, from the run-time macro set
+MACROS := fakeram7_256x32
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+
+# Content stamps
+#
+# A stamp's .sha file holds the hash of a stage's inputs and settings, and is rewritten only when
+# that hash changes, so a stage reruns when its inputs change in content and not when a date moves.
+define content_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Technology setup
+KIT_MACRO_FILES = $(sort $(wildcard $(KIT)/lef/fake*.lef $(KIT)/lib/NLDM/fake*.lib $(KIT)/gds/fake*.gds))
+
+$(STAMPS)/platform.sha: FORCE
+	$(call content_hash,scripts/setup_platform.tcl $(KIT_MACRO_FILES),$(KIT))
+
+$(STAMPS)/platform: $(STAMPS)/platform.sha
+	@echo "setup: building the run-time macro set in $(PLATFORM)"
+	@tclsh scripts/setup_platform.tcl $(KIT) $(PLATFORM)
+	@touch $@
+
+# Elaborate a design against the run-time cells and macros; a withdrawn macro stops it here
+ELAB_LIBS = $(SS_CELL_LIBS) $(sort $(wildcard $(PLATFORM)/lib/*.lib))
+
+define elab_rules
+$(STAMPS)/elab-$(1).sha: FORCE $(STAMPS)/platform.sha
+	$$(call content_hash,$(2) $(STAMPS)/platform.sha tools/elaborate.sh,$(1) $(3))
+
+$(STAMPS)/elab-$(1): $(STAMPS)/elab-$(1).sha $(STAMPS)/platform
+	@ELAB_LIBS="$$(ELAB_LIBS)" $$(ELABORATE) $(1) $(3) $(PLATFORM)/withdrawn.txt $(2)
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call elab_rules,$(level),$(RTL_FILES),$(BUILD)/$(level)/setup)))
+
+setup: $(STAMPS)/elab-$(TOP) $(STAMPS)/elab-$(HEAD)
+
+# A design that instantiates the withdrawn macro must fail at setup
+WITHDRAWN_CASE := tests/cases/withdrawn_macro
+WITHDRAWN_LOG := $(BUILD)/tests/withdrawn_macro/make.log
+$(eval $(call elab_rules,withdrawn_case,$(wildcard $(WITHDRAWN_CASE)/*.sv),$(BUILD)/tests/withdrawn_macro))
+
+test-withdrawn-macro: $(STAMPS)/platform
+	@mkdir -p $(dir $(WITHDRAWN_LOG))
+	@echo "test: setup on $(WITHDRAWN_CASE), which instantiates fakeram_256x64"
+	@if $(MAKE) --no-print-directory $(STAMPS)/elab-withdrawn_case > $(WITHDRAWN_LOG) 2>&1; then \
+	    echo "test: FAIL, setup accepted the withdrawn macro"; exit 1; \
+	fi
+	@grep "fakeram_256x64 is withdrawn from the macro set" $(WITHDRAWN_LOG) || \
+	    { echo "test: FAIL, setup stopped without naming the withdrawn macro"; cat $(WITHDRAWN_LOG); exit 1; }
+	@echo "test: PASS, setup stopped on the withdrawn macro"
+
+# Synthesis at the slow corner, one level at a time
+#
+# The top takes the head as a black box: by its abstract's slow view once the flow has written
+# it, and by its port list until then.
+HEAD_ABSTRACT_LIB ?= $(BUILD)/$(HEAD)/abstract/$(HEAD)_SS.lib
+SDC_DIR := /opt/signoff
+
+synth_settings = $(1) $(SS_CELL_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(2)
+
+$(HEAD)_SYNTH_MACRO_LIBS = $(MACRO_LIBS)
+$(HEAD)_SYNTH_VIEWS =
+$(HEAD)_SYNTH_BLACKBOXES = none
+$(HEAD)_SYNTH_RESETS = core_srst_n
+$(TOP)_SYNTH_MACRO_LIBS = $(wildcard $(HEAD_ABSTRACT_LIB))
+$(TOP)_SYNTH_VIEWS = $(wildcard $(HEAD_ABSTRACT_LIB))
+$(TOP)_SYNTH_BLACKBOXES = $(HEAD)
+$(TOP)_SYNTH_RESETS = core_rst_n fabric_rst_n
+
+define synth_rules
+$(STAMPS)/synth-$(1).sha: FORCE $(STAMPS)/platform.sha
+	$$(call content_hash,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(STAMPS)/platform.sha $$($(1)_SYNTH_VIEWS),$$(call synth_settings,$(1),$$($(1)_SYNTH_BLACKBOXES)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(STAMPS)/synth-$(1).sha $(STAMPS)/elab-$(1)
+	@mkdir -p $$(@D)
+	@echo "synth: $(1), log in $$(@D)/synth.log"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$(RTL_FILES)" \
+	SYNTH_LIBS="$$(SS_CELL_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_SYNTH_MACRO_LIBS)" \
+	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)" SYNTH_DONT_USE="$$(DONT_USE_CELLS)" \
+	SYNTH_BLACKBOXES="$$($(1)_SYNTH_BLACKBOXES)" SYNTH_RESETS="$$($(1)_SYNTH_RESETS)" \
+	SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=$$(SDC_DIR) SYNTH_THREADS=$$(THREADS) \
+	SYNTH_EFFORT=$$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$$(SYNTH_LEAK_PRICE) \
+	$$(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $$(@D)/synth.log || true
+	@cat $$(@D)/cells_by_unit.txt $$(@D)/cells_by_flavor.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+synth-head: $(BUILD)/$(HEAD)/synth/$(HEAD).v
+synth-top: $(BUILD)/$(TOP)/synth/$(TOP).v
+synth: synth-head synth-top
+
+clean-synth:
+	rm -rf $(BUILD)/$(HEAD)/synth $(BUILD)/$(TOP)/synth $(STAMPS)/synth-*
+
+# Sign-off configuration and early checks
+check-config:
+	@for level in $(LEVELS); do \
+	    echo "signoff: validate signoff/$$level.toml"; \
+	    signoff validate signoff/$$level.toml || exit 1; \
+	    signoff run signoff/$$level.toml --only lock,design --out $(BUILD)/signoff-only/$$level || exit 1; \
+	done
+
+early-head: $(BUILD)/$(HEAD)/synth/$(HEAD).v
+	signoff run signoff/$(HEAD).toml --early $< --out $(BUILD)/signoff-early/$(HEAD)
+
+early-top: $(BUILD)/$(TOP)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff-early/$(TOP)
+
+early: early-head early-top
+
+# Physical stages of both levels
+-include flow/flow.mk
+
+# Whole sign-off, the head first since the top takes its views and its run
+signoff-head: head-layout
+	signoff run signoff/$(HEAD).toml
+
+signoff-top: signoff-head top-layout
+	signoff run signoff/$(TOP).toml
+
+signoff: signoff-top
+
+FORCE:

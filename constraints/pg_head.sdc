@@ -1,0 +1,92 @@
+# Head partition constraints
+
+# Mode, from SIGNOFF_MODE
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "pg_head.sdc: unknown mode $mode"
+}
+
+source /opt/signoff/sdc.tcl
+
+# Core clock, in ps as the ASAP7 libraries count
+if {$mode eq "func"} {
+    set core_period 740.7
+    set core_setup_uncertainty 22.2
+} else {
+    set core_period 10000.0
+    set core_setup_uncertainty 300.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The tile macros have a typical view only, so they get twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Test controls
+if {$mode eq "func"} {
+    # Functional use: no shift, macros enabled
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Scan shift: chains selected, macro enables held off
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads in the top
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# North pins: broadcast, register bus and reset
+#
+# The top ends its broadcast, register-bus and reset pipelines in registers right at these pins,
+# and takes the head's answers into registers there too. The top's share of the cycle is the
+# register's clock to output through its output inverter (about 80 ps at the slow corner), one
+# buffer and the short wire to the pin (about 40 ps) and the skew between the levels (about
+# 30 ps), which gives 150 ps each way. That leaves 740.7 - 22.2 - 150 = 568.5 ps inside the head.
+set core_outside [at_mean_arrival core_clk]
+set north_inputs [get_ports {core_srst_n bq_valid bq_data* bq_last bq_swap csr_valid csr_write csr_addr* csr_wdata* csr_mbist_start}]
+set north_outputs [get_ports {bq_ready csr_ack csr_error csr_rdata* csr_idle csr_mbist_busy csr_mbist_fail}]
+set_input_delay {*}$core_outside -max 150.0 $north_inputs
+set_input_delay {*}$core_outside -min 0.0 $north_inputs
+set_output_delay {*}$core_outside -max 150.0 $north_outputs
+set_output_delay {*}$core_outside -min 0.0 $north_outputs
+
+# South pins: frame stream
+#
+# The frame stream leaves the head from registers and reaches the top's south-edge ports through
+# a short channel and a port buffer (about 50 ps). Adding the top's 300 ps port budget gives
+# 350 ps, so 740.7 - 22.2 - 350 = 368.5 ps remain inside the head. The budget counts from the
+# same mean clock arrival as the top's, since these registers are the top's port registers.
+set south_inputs [get_ports frame_ready]
+set south_outputs [get_ports {frame_valid frame_data* frame_last}]
+set_input_delay {*}$core_outside -max 350.0 $south_inputs
+set_input_delay {*}$core_outside -min 0.0 $south_inputs
+set_output_delay {*}$core_outside -max 350.0 $south_outputs
+set_output_delay {*}$core_outside -min 0.0 $south_outputs
+
+# Scan chains, which pass from head to head through the side pins
+#
+# The tester shifts the chains only in shift mode. In functional mode the chain pins still join
+# flops, so they keep a nominal 50 ps for the pin's driver or receiver and the rest of the cycle
+# inside.
+if {$mode eq "func"} {
+    set scan_budget 50.0
+} else {
+    set scan_budget 2000.0
+}
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]

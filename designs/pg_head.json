@@ -1,0 +1,67 @@
+{
+  "top": "pg_head",
+  "files": [
+    "rtl/pg_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/head/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "core_srst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "miyakodori_pg_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "model/pg_model_pkg.sv",
+      "tb/miyakodori_pg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_head_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_fault",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=pending_write",
+      "+test=mesh_lines",
+      "+test=swap_order",
+      "+test=tile_edges",
+      "+test=busy_rules"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pg_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pg_head.cfg",
+    "sdc": [
+      "constraints/pg_head.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
