@@ -153,6 +153,7 @@ early: early-head early-top
 
 # Physical stages of both levels
 -include flow/flow.mk
+include tools/checks.mk
 
 # Whole sign-off, the head first since the top takes its views and its run
 signoff-head: head-layout

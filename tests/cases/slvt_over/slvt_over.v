@@ -1,4 +1,4 @@
-// SLVT share case: 4 of 9 standard cells are SLVT
+// SLVT share above the limit
 
 module slvt_over (
   input  clk,
