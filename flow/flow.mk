@@ -1,0 +1,93 @@
+# Layout stages
+
+LAYOUT_THREADS ?= 6
+SRAM_LEF ?= $(abspath build/platform/lef/fakeram7_256x32.lef)
+SRAM_LIB ?= $(abspath build/platform/lib/fakeram7_256x32.lib)
+
+HEAD_NETLIST ?= build/pg_head/synth/pg_head.v
+HEAD_SDC ?= constraints/pg_head.sdc
+HEAD_LAYOUT = build/pg_head/layout
+HEAD_ABSTRACT = build/pg_head/abstract
+TOP_NETLIST ?= build/miyakodori_pg/synth/miyakodori_pg.v
+TOP_SDC ?= constraints/miyakodori_pg.sdc
+TOP_LAYOUT = build/miyakodori_pg/layout
+LAYOUT_CORNERS = SS FF
+
+# Views that each level reads beside the cells
+$(HEAD_LAYOUT)/%: LAYOUT_DESIGN = pg_head
+$(HEAD_LAYOUT)/%: LAYOUT_SDC = $(HEAD_SDC)
+$(HEAD_LAYOUT)/%: LAYOUT_LEFS = $(SRAM_LEF)
+$(HEAD_LAYOUT)/%: LAYOUT_LIBS = $(SRAM_LIB)
+$(HEAD_ABSTRACT)/%: LAYOUT_DESIGN = pg_head
+$(HEAD_ABSTRACT)/%: LAYOUT_SDC = $(HEAD_SDC)
+$(HEAD_ABSTRACT)/%: LAYOUT_LEFS = $(SRAM_LEF)
+$(HEAD_ABSTRACT)/%: LAYOUT_LIBS = $(SRAM_LIB)
+$(TOP_LAYOUT)/%: LAYOUT_DESIGN = miyakodori_pg
+$(TOP_LAYOUT)/%: LAYOUT_SDC = $(TOP_SDC)
+$(TOP_LAYOUT)/%: LAYOUT_LEFS = $(abspath $(HEAD_ABSTRACT))/pg_head.lef
+$(TOP_LAYOUT)/%: LAYOUT_LIBS = $(abspath $(HEAD_ABSTRACT))/pg_head_%CORNER%.lib
+
+# Run one stage script on the previous stage's checkpoint
+# $(1) script, $(2) input, $(3) log name, $(4) corner
+define run_layout
+	mkdir -p $(@D)/reports
+	DESIGN=$(LAYOUT_DESIGN) THREADS=$(LAYOUT_THREADS) CORNER=$(4) \
+	FLOW_IN=$(abspath $(2)) OUT=$(abspath $(@D)) SDC=$(abspath $(LAYOUT_SDC)) \
+	MACRO_LEFS="$(LAYOUT_LEFS)" MACRO_LIBS="$(LAYOUT_LIBS)" \
+	$(PNR) -exit $(abspath $(1)) > $(@D)/$(3).log 2>&1 || (tail -20 $(@D)/$(3).log; exit 1)
+	@grep -h "^floorplan:\|^scan:\|^place:\|^route:" $(@D)/$(3).log || true
+endef
+
+LAYOUT_COMMON = flow/load.tcl flow/$(notdir $*).cfg
+
+.SECONDEXPANSION:
+.PRECIOUS: %/layout/1_floorplan.odb %/layout/2_grid.odb %/layout/3_scan.odb %/layout/4_global_place.odb \
+    %/layout/5_place.odb %/layout/6_global_route.odb
+
+$(HEAD_LAYOUT)/1_floorplan.odb: $(HEAD_NETLIST) $(HEAD_SDC) flow/head_floorplan.tcl flow/load.tcl flow/pg_head.cfg
+	$(call run_layout,flow/head_floorplan.tcl,$<,1_floorplan,SS)
+
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top_floorplan.tcl flow/load.tcl flow/miyakodori_pg.cfg \
+    $(HEAD_ABSTRACT)/pg_head.lef $(foreach corner,$(LAYOUT_CORNERS),$(HEAD_ABSTRACT)/pg_head_$(corner).lib)
+	$(call run_layout,flow/top_floorplan.tcl,$<,1_floorplan,SS)
+
+%/layout/2_grid.odb: %/layout/1_floorplan.odb flow/grid.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/grid.tcl,$<,2_grid,SS)
+
+%/layout/3_scan.odb: %/layout/2_grid.odb flow/scan_swap.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/scan_swap.tcl,$<,3_scan,SS)
+
+%/layout/4_global_place.odb: %/layout/3_scan.odb flow/global_place.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/global_place.tcl,$<,4_global_place,SS)
+
+%/layout/5_place.odb: %/layout/4_global_place.odb flow/place.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/place.tcl,$<,5_place,SS)
+
+%/layout/6_global_route.odb: %/layout/5_place.odb flow/global_route.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/global_route.tcl,$<,6_global_route,SS)
+
+# Abstract of the placed head, one session a corner
+$(HEAD_ABSTRACT)/pg_head_%.lib: $(HEAD_LAYOUT)/6_global_route.odb flow/abstract.tcl flow/load.tcl flow/pg_head.cfg
+	$(call run_layout,flow/abstract.tcl,$<,abstract_$*,$*)
+
+$(HEAD_ABSTRACT)/pg_head.lef: $(HEAD_ABSTRACT)/pg_head_SS.lib
+	test -f $@
+
+# Pictures of the placed levels
+PICTURE_WIDTH = 1200
+$(TOP_LAYOUT)/placed.png: PICTURE_WIDTH = 4800
+%/layout/placed.png: %/layout/5_place.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(abspath $*/layout/5_place.def) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $*/layout/picture.log 2>&1
+
+# Floorplan check of each placed level
+%/layout/floorplan_check.txt: %/layout/5_place.odb scripts/check_floorplan.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,scripts/check_floorplan.tcl,$<,floorplan_check,SS)
+	grep "^floorplan check" $(@D)/floorplan_check.log > $@
+
+.PHONY: head-layout top-layout layout
+head-layout: $(HEAD_LAYOUT)/6_global_route.odb $(HEAD_ABSTRACT)/pg_head.lef $(HEAD_ABSTRACT)/pg_head_FF.lib \
+    $(HEAD_LAYOUT)/placed.png $(HEAD_LAYOUT)/floorplan_check.txt
+top-layout: $(TOP_LAYOUT)/6_global_route.odb $(TOP_LAYOUT)/placed.png $(TOP_LAYOUT)/floorplan_check.txt
+layout: head-layout top-layout

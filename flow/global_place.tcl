@@ -1,0 +1,184 @@
+# Global placement and scan stitching
+
+source [file join [file dirname [info script]] load.tcl]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Place once for the flops' locations
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# Return a port's net, made if the port has none
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Return the net on an output, made if the output is open
+proc output_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Free a scan output from its driver, a tie cell or a block's scan output
+proc free_port {block name} {
+  set net [port_net $block $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$inst getMaster] getName]] && [[$inst getFirstOutput] getNet] eq "NULL"} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  return $net
+}
+
+# Collect the scan flops of each clock
+set chain_flops [dict create]
+foreach {clock chain_list} $scan_domains {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts "scan: [llength $flops] flops on $clock for chains $chain_list"
+
+  # Split by height into equal chains, then snake through strips of each
+  set flops [lsort -real -index 2 $flops]
+  set count [llength $chain_list]
+  set total [llength $flops]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set group [lrange $flops $first $last]
+    set low [lindex $group 0 2]
+    set high [lindex $group end 2]
+    set strips [expr {max(1, int(($high - $low) / $scan_strip))}]
+    if {$strips % 2 == 0} {
+      incr strips
+    }
+    set height [expr {($high - $low) / $strips + 1e-6}]
+    set keyed {}
+    foreach flop $group {
+      set strip [expr {min($strips - 1, int(([lindex $flop 2] - $low) / $height))}]
+      set x [lindex $flop 1]
+      if {$strip % 2} {
+        set x [expr {-$x}]
+      }
+      lappend keyed [list $strip $x [lindex $flop 0]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend ordered [lindex $entry 2]
+    }
+    dict set chain_flops [lindex $chain_list $index] $ordered
+  }
+}
+
+# Find the blocks that the core chains pass through, west to east
+set scan_blocks {}
+if {[info exists head_master]} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $head_master && [regexp $head_name_pattern [$inst getName] -> index]} {
+      lappend found [list $index $inst]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend scan_blocks [lindex $entry 1]
+  }
+}
+
+# Stitch each chain from its scan input through its flops to a lockup latch, then through the blocks
+# The latch ends the level's own segment, so that the next segment may be clocked later.
+set report [open $::env(OUT)/reports/scan_chains.txt w]
+set lockup [$db findMaster $lockup_master]
+set core [$block getCoreArea]
+dict for {chain ordered} $chain_flops {
+  set port_in "scan_in\[$chain\]"
+  set port_out "scan_out\[$chain\]"
+  set previous [port_net $block $port_in]
+  set length 0
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $block [$inst findITerm QN] "scan_${chain}_$length"]
+    set clock_net [[$inst findITerm CLK] getNet]
+    incr length
+  }
+  set blocks {}
+  if {[info exists block_chains] && [lsearch -exact $block_chains $chain] >= 0} {
+    set blocks $scan_blocks
+  }
+  set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+  [$latch findITerm D] connect $previous
+  [$latch findITerm CLK] connect $clock_net
+  if {[llength $blocks] > 0} {
+    set previous [odb::dbNet_create $block "scan_${chain}_lockup"]
+    set target [lindex $blocks 0]
+    set target_box [$target getBBox]
+    set target_x [$target_box xMin]
+    set target_y [expr {([$target_box yMin] + [$target_box yMax]) / 2}]
+  } else {
+    set previous [free_port $block $port_out]
+    set pin_box [[lindex [[$block findBTerm $port_out] getBPins] 0] getBBox]
+    set target_x [$pin_box xMin]
+    set target_y [$pin_box yMin]
+  }
+  [$latch findITerm Q] connect $previous
+  set x [expr {max([$core xMin], min([$core xMax] - [$lockup getWidth], $target_x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$lockup getHeight], $target_y))}]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set names {}
+  foreach block_inst $blocks {
+    set scan_input [$block_inst findITerm $port_in]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set scan_output [$block_inst findITerm $port_out]
+    $scan_output disconnect
+    if {$block_inst eq [lindex $blocks end]} {
+      set previous [free_port $block $port_out]
+    } else {
+      set previous [odb::dbNet_create $block "scan_${chain}_[llength $names]_out"]
+    }
+    $scan_output connect $previous
+    lappend names [$block_inst getName]
+  }
+  puts "scan: chain $chain has $length flops, a lockup latch and [llength $blocks] blocks"
+  puts $report "chain $chain: $port_in, $length flops, scan_lockup_$chain, [join [concat $names [list $port_out]] {, }]"
+  foreach inst $ordered {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+
+# Drop the nets that stitching left without pins
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+}
+puts "scan: dropped $dropped empty nets"
+
+# Save
+write_db $::env(OUT)/4_global_place.odb

@@ -1,0 +1,117 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] load.tcl]
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+# Find the heads and measure the hub's cells
+set heads [dict create]
+set cell_area 0.0
+set hub_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $head_master} {
+    if {![regexp $head_name_pattern [$inst getName] -> index]} {
+      error "head [$inst getName] has no index"
+    }
+    dict set heads $index $inst
+    set head_width [expr {[$master getWidth] / $dbu}]
+    set head_height [expr {[$master getHeight] / $dbu}]
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  foreach unit $hub_units {
+    if {[string match "$unit.*" [$inst getName]]} {
+      set hub_area [expr {$hub_area + $area}]
+    }
+  }
+}
+if {[dict size $heads] != $head_count} {
+  error "found [dict size $heads] heads, expected $head_count"
+}
+
+# Derive the die from the heads, the hub, the north strip and the channels
+foreach lib [[ord::get_db] getLibs] {
+  set site_db [$lib findSite $site]
+  if {$site_db ne "NULL"} break
+}
+set site_width [expr {[$site_db getWidth] / $dbu}]
+set row_height [expr {[$site_db getHeight] / $dbu}]
+# The hub takes what the aspect ratio leaves, and at least what its cells need.
+set head_pitch [expr {ceil(($head_width + $head_channel) / $site_width) * $site_width}]
+set core_height [expr {ceil(($south_margin + $head_height + $north_strip) / $row_height) * $row_height}]
+set hub_least [expr {$hub_area / ($hub_utilization * $head_height)}]
+set hub_width [expr {$aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin - $head_count * $head_pitch}]
+set hub_width [expr {ceil(max($hub_least, $hub_width) / $site_width) * $site_width}]
+set core_width [expr {$head_count * $head_pitch + $hub_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: heads %.2f x %.2f um, hub %.2f um wide (%.2f for %.0f um2), die %.2f x %.2f um (aspect %.2f)" \
+  $head_width $head_height $hub_width $hub_least $hub_area $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Build the die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site $site
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Place the heads west to east with the hub after head 3
+set head_y [expr {$core_margin + ceil($south_margin / $row_height) * $row_height}]
+set head_x [dict create]
+set x $core_margin
+for {set index 0} {$index < $head_count} {incr index} {
+  set inst [dict get $heads $index]
+  dict set head_x $index $x
+  place_macro -macro_name [$inst getName] -location [list $x $head_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $head_pitch}]
+  if {$index == $hub_after} {
+    set hub_x $x
+    set x [expr {$x + $hub_width + $head_channel}]
+  }
+}
+
+# Cut rows at the heads and place taps
+# The halo covers each channel whole, so rows remain only in the hub and the north strip.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place each head's stream below it, the quads below the hub and the rest on the west edge
+proc ports_matching {patterns} {
+  set ports {}
+  foreach pattern $patterns {
+    set names {}
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+    foreach name [lsort -dictionary $names] {
+      if {[lsearch -exact $ports $name] < 0} {
+        lappend ports $name
+      }
+    }
+  }
+  return $ports
+}
+for {set index 0} {$index < $head_count} {incr index} {
+  set stream [list "frame_valid\[$index\]" "frame_ready\[$index\]" "frame_last\[$index\]"]
+  for {set bit [expr {32 * $index}]} {$bit < 32 * ($index + 1)} {incr bit} {
+    lappend stream "frame_data\[$bit\]"
+  }
+  set x0 [dict get $head_x $index]
+  set_io_pin_constraint -pin_names $stream -region bottom:$x0-[expr {$x0 + $head_width}]
+}
+set_io_pin_constraint -pin_names [ports_matching quad_*] -region bottom:$hub_x-[expr {$hub_x + $hub_width}]
+set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:* -group -order
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 \
+  -min_distance $pin_spacing -min_distance_in_tracks
+
+# Save
+report_design_area
+set report [open $::env(OUT)/reports/floorplan.txt w]
+puts $report [format "utilization %.4f" [expr {$cell_area / ($core_width * $core_height - $head_count * $head_width * $head_height)}]]
+puts $report [format "core %.3f %.3f" $core_width $core_height]
+puts $report [format "hub %.3f %.3f" $hub_x $hub_width]
+close $report
+write_db $::env(OUT)/1_floorplan.odb
