@@ -50,17 +50,21 @@ set_load 10.0 [all_outputs]
 
 # North pins: broadcast, register bus and reset
 #
-# The top ends its broadcast, register-bus and reset pipelines in registers right at these pins,
-# and takes the head's answers into registers there too. The top's share of the cycle is the
-# register's clock to output through its output inverter (about 80 ps at the slow corner), one
-# buffer and the short wire to the pin (about 40 ps) and the skew between the levels (about
-# 30 ps), which gives 150 ps each way. That leaves 740.7 - 22.2 - 150 = 568.5 ps inside the head.
+# The top drives these pins from pipeline registers in its north strip, over as much as 450 um of
+# buffered wire from the hub to the farthest head, and takes the head's answers into registers
+# there too. The head therefore lands every north input in a register beside its pin and drives
+# every north output from a register beside its pin. Inside the head an input keeps the pin's
+# wire and buffer (about 40 ps), the register's setup (about 30 ps at the slow corner) and the
+# skew between the levels (about 30 ps). An output keeps the register's clock to output (about
+# 60 ps), the wire and buffer to the pin (about 30 ps) and the same skew. With 140 ps kept inside,
+# the top takes 740.7 - 22.2 - 140 = 578.5 ps, which is the input and the output delay here.
 set core_outside [at_mean_arrival core_clk]
+set north_budget 578.5
 set north_inputs [get_ports {core_srst_n bq_valid bq_data* bq_last bq_swap csr_valid csr_write csr_addr* csr_wdata* csr_mbist_start}]
 set north_outputs [get_ports {bq_ready csr_ack csr_error csr_rdata* csr_idle csr_mbist_busy csr_mbist_fail}]
-set_input_delay {*}$core_outside -max 150.0 $north_inputs
+set_input_delay {*}$core_outside -max $north_budget $north_inputs
 set_input_delay {*}$core_outside -min 0.0 $north_inputs
-set_output_delay {*}$core_outside -max 150.0 $north_outputs
+set_output_delay {*}$core_outside -max $north_budget $north_outputs
 set_output_delay {*}$core_outside -min 0.0 $north_outputs
 
 # South pins: frame stream

@@ -38,17 +38,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_db getWidth] / $dbu}]
 set row_height [expr {[$site_db getHeight] / $dbu}]
-# The hub takes what the aspect ratio leaves, and at least what its cells need.
+# The hub is sized by its own cells, and the die's aspect follows from the heads and the hub.
 set head_pitch [expr {ceil(($head_width + $head_channel) / $site_width) * $site_width}]
 set core_height [expr {ceil(($south_margin + $head_height + $north_strip) / $row_height) * $row_height}]
-set hub_least [expr {$hub_area / ($hub_utilization * $head_height)}]
-set hub_width [expr {$aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin - $head_count * $head_pitch}]
-set hub_width [expr {ceil(max($hub_least, $hub_width) / $site_width) * $site_width}]
+set hub_width [expr {ceil($hub_area / ($hub_utilization * $head_height) / $site_width) * $site_width}]
 set core_width [expr {$head_count * $head_pitch + $hub_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: heads %.2f x %.2f um, hub %.2f um wide (%.2f for %.0f um2), die %.2f x %.2f um (aspect %.2f)" \
-  $head_width $head_height $hub_width $hub_least $hub_area $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: heads %.2f x %.2f um, hub %.2f um wide for %.0f um2, die %.2f x %.2f um (aspect %.2f)" \
+  $head_width $head_height $hub_width $hub_area $die_width $die_height [expr {$die_width / $die_height}]]
 
 # Build the die, rows and tracks
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -42,6 +42,15 @@ module pg_head
   localparam int TILE_COORD_W = 23;
   localparam int ENTRY_W = 2 + 8 * TILE_COORD_W;
 
+  // North pin registers
+  logic                  srst_n;
+  logic                  csr_valid_pin;
+  logic                  csr_write_pin;
+  logic [CSR_ADDR_W-1:0] csr_addr_pin;
+  logic [31:0]           csr_wdata_pin;
+  logic                  mbist_start_pin;
+  logic                  mbist_busy_pin;
+
   // Configuration
   logic                 enable;
   logic [19:0]          window_x;
@@ -59,6 +68,7 @@ module pg_head
   logic [7:0]           threshold;
 
   // Quad path
+  logic                 arrive;
   logic                 filter_push;
   logic [ENTRY_W-1:0]   filter_entry;
   logic                 filter_drop;
@@ -153,15 +163,37 @@ module pg_head
   logic                 frame_active;
   logic                 idle;
 
+  // Register the north inputs beside their pins
+  // The reset takes one register here, and the top gives its own reset the same extra stage.
+  always_ff @(posedge core_clk) begin
+    srst_n <= core_srst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!srst_n) begin
+      csr_valid_pin <= 1'b0;
+      mbist_start_pin <= 1'b0;
+    end else begin
+      csr_valid_pin <= csr_valid;
+      mbist_start_pin <= csr_mbist_start;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    csr_write_pin <= csr_write;
+    csr_addr_pin <= csr_addr;
+    csr_wdata_pin <= csr_wdata;
+  end
+
   // Registers
   pg_head_csr u_csr (
     .clk             (core_clk),
-    .srst_n          (core_srst_n),
+    .srst_n          (srst_n),
     .scan_en         (scan_en),
-    .csr_valid       (csr_valid),
-    .csr_write       (csr_write),
-    .csr_addr        (csr_addr),
-    .csr_wdata       (csr_wdata),
+    .csr_valid       (csr_valid_pin),
+    .csr_write       (csr_write_pin),
+    .csr_addr        (csr_addr_pin),
+    .csr_wdata       (csr_wdata_pin),
     .csr_ack         (csr_ack),
     .csr_error       (csr_error),
     .csr_rdata       (csr_rdata),
@@ -198,11 +230,12 @@ module pg_head
   // Quad path
   pg_swath_filter u_filter (
     .clk             (core_clk),
-    .srst_n          (core_srst_n),
+    .srst_n          (srst_n),
     .bq_valid        (bq_valid),
     .bq_data         (bq_data),
     .bq_last         (bq_last),
     .bq_swap         (bq_swap),
+    .arrive          (arrive),
     .window_x        (window_x),
     .window_y        (window_y),
     .window_x_active (window_x_active),
@@ -214,9 +247,9 @@ module pg_head
 
   pg_quad_fifo u_queue (
     .clk        (core_clk),
-    .srst_n     (core_srst_n),
+    .srst_n     (srst_n),
     .scan_en    (scan_en),
-    .arrive     (bq_valid),
+    .arrive     (arrive),
     .hold       (mbist_busy),
     .bq_ready   (bq_ready),
     .push       (filter_push),
@@ -231,7 +264,7 @@ module pg_head
 
   pg_rasterizer u_raster (
     .clk         (core_clk),
-    .srst_n      (core_srst_n),
+    .srst_n      (srst_n),
     .scan_en     (scan_en),
     .entry_valid (entry_valid),
     .entry       (entry),
@@ -251,9 +284,9 @@ module pg_head
   // Memory self-test
   pg_mbist u_mbist (
     .clk          (core_clk),
-    .srst_n       (core_srst_n),
+    .srst_n       (srst_n),
     .scan_en      (scan_en),
-    .mbist_start  (csr_mbist_start),
+    .mbist_start  (mbist_start_pin),
     .mbist_busy   (mbist_busy),
     .mbist_done   (mbist_done),
     .mbist_fail   (mbist_fail),
@@ -273,7 +306,7 @@ module pg_head
   // Tile buffers
   pg_tile_buffer u_tile_buffer (
     .clk          (core_clk),
-    .srst_n       (core_srst_n),
+    .srst_n       (srst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .read_req     (read_req),
@@ -299,7 +332,7 @@ module pg_head
 
   pg_tile_control u_tile_control (
     .clk              (core_clk),
-    .srst_n           (core_srst_n),
+    .srst_n           (srst_n),
     .enable           (enable),
     .fill_grant       (fill_grant),
     .fill_buf         (fill_buf),
@@ -318,7 +351,7 @@ module pg_head
   // Read pipeline
   pg_trajectory u_trajectory (
     .clk           (core_clk),
-    .srst_n        (core_srst_n),
+    .srst_n        (srst_n),
     .frame_width   (frame_width),
     .frame_height  (frame_height),
     .origin_x      (origin_x),
@@ -351,7 +384,7 @@ module pg_head
 
   pg_gather u_gather (
     .clk              (core_clk),
-    .srst_n           (core_srst_n),
+    .srst_n           (srst_n),
     .run_valid        (run_valid),
     .run_last         (run_last),
     .run_buf          (run_buf),
@@ -388,7 +421,7 @@ module pg_head
 
   pg_lane_array u_lanes (
     .clk            (core_clk),
-    .srst_n         (core_srst_n),
+    .srst_n         (srst_n),
     .lane_valid     (lane_valid),
     .lane_last      (lane_last),
     .lane_tag       (lane_tag),
@@ -409,7 +442,7 @@ module pg_head
 
   pg_packer u_packer (
     .clk         (core_clk),
-    .srst_n      (core_srst_n),
+    .srst_n      (srst_n),
     .state_valid (state_valid),
     .state_last  (state_last),
     .state_tag   (state_tag),
@@ -430,15 +463,24 @@ module pg_head
   assign frame_active = trajectory_active | gather_busy | lanes_busy | ~packer_empty;
 
   always_ff @(posedge core_clk) begin
-    if (!core_srst_n) begin
+    if (!srst_n) begin
       idle <= 1'b1;
     end else begin
       idle <= queue_idle & raster_idle & ~frame_active & ~read_tile & ~fill_tile & ~mbist_busy;
     end
   end
 
+  // Drive the north outputs from registers
+  always_ff @(posedge core_clk) begin
+    if (!srst_n) begin
+      mbist_busy_pin <= 1'b0;
+    end else begin
+      mbist_busy_pin <= mbist_busy;
+    end
+  end
+
   assign csr_idle = idle;
-  assign csr_mbist_busy = mbist_busy;
+  assign csr_mbist_busy = mbist_busy_pin;
   assign csr_mbist_fail = mbist_fail;
 
   // Scan chains are stitched after synthesis

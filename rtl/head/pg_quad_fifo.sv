@@ -80,7 +80,8 @@ module pg_quad_fifo
   assign pop_valid = count != '0;
   assign pop_entry = entries[read_pointer];
 
-  // Count every quad from its arrival, so entries inside the filter hold a credit too
+  // Count every quad from its pin register, so entries inside the filter hold a credit too
+  // A quad in that register is not yet counted, so the top counts it as a forward stage.
   assign used_next = used + 5'(arrive) - 5'(take) - 5'(drop);
 
   always_ff @(posedge clk) begin

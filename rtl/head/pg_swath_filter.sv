@@ -14,6 +14,7 @@ module pg_swath_filter
   input  logic [BQ_W-1:0]    bq_data,
   input  logic               bq_last,
   input  logic               bq_swap,
+  output logic               arrive,
 
   // Windows
   input  logic [19:0]        window_x,
@@ -50,7 +51,7 @@ module pg_swath_filter
   logic            mid_y_high;
   logic            mid_hit;
 
-  // Register the broadcast inputs
+  // Register the broadcast inputs beside the pins
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       in_valid <= 1'b0;
@@ -66,6 +67,8 @@ module pg_swath_filter
   always_ff @(posedge clk) begin
     in_data <= bq_data;
   end
+
+  assign arrive = in_valid;
 
   // Swap the window ahead of the marked quad
   always_ff @(posedge clk) begin

@@ -29,7 +29,9 @@ module pg_broadcast
   localparam int PAIRS_A_SIDE = PAIRS / SIDES;
 
   // Quads that can reach a head after its last bq_ready high must fit in the credit it promised
-  localparam int FORWARD_STAGES = 2;
+  // The forward stages count the side and pair registers here and the head's own pin register,
+  // since a head counts a quad only once it has left that register.
+  localparam int FORWARD_STAGES = 3;
   localparam int RETURN_STAGES = 3;
 
   always_comb begin
@@ -52,6 +54,9 @@ module pg_broadcast
   logic [PAIRS-1:0]      pair_ready;
   logic [SIDES-1:0]      side_ready;
   logic [3:0]            drain;
+  logic                  side_sent;
+  logic                  pair_sent;
+  logic                  swap_sent;
 
   // Send only while every head has room, as seen through the return stages
   assign send = in_valid & ready_seen;
@@ -111,19 +116,40 @@ module pg_broadcast
     end
   end
 
+  // Track the pair stage in the hub
+  // These copies of the pair registers stay in the hub, so that the pair registers themselves
+  // drive only their heads and can be placed out along the north strip.
+  always_ff @(posedge core_clk) begin
+    if (!srst_n) begin
+      side_sent <= 1'b0;
+      pair_sent <= 1'b0;
+      swap_sent <= 1'b0;
+    end else begin
+      side_sent <= send;
+      pair_sent <= side_sent;
+      swap_sent <= send & in_swap;
+    end
+  end
+
   // Every head sees the marked quad in the same cycle
-  assign swap_delivered = pair_valid[0] & pair_swap[0];
+  always_ff @(posedge core_clk) begin
+    if (!srst_n) begin
+      swap_delivered <= 1'b0;
+    end else begin
+      swap_delivered <= swap_sent;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!srst_n) begin
       drain <= '0;
-    end else if (|side_valid || |pair_valid) begin
+    end else if (side_sent || pair_sent) begin
       drain <= 4'(DRAIN_CYCLES);
     end else if (drain != '0) begin
       drain <= drain - 4'd1;
     end
   end
 
-  assign busy = (|side_valid) | (|pair_valid) | (drain != '0);
+  assign busy = side_sent | pair_sent | (drain != '0);
 
 endmodule

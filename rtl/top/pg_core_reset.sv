@@ -9,14 +9,17 @@ module pg_core_reset
   output logic [HEADS-1:0] head_srst_n
 );
 
-  localparam int TRUNK_STAGES = 3;
+  // Each head takes the reset into one register at its pin, so the trunk is one stage shorter
+  // and every head still leaves reset in the same cycle as before.
+  localparam int TRUNK_STAGES = 2;
+  localparam int HUB_STAGES = 3;
   localparam int SIDES = 2;
   localparam int PAIRS = HEADS / 2;
 
   logic [TRUNK_STAGES-1:0] trunk;
   logic [SIDES-1:0]        side;
   logic [PAIRS-1:0]        pair;
-  logic [1:0]              hub_delay;
+  logic [HUB_STAGES-1:0]   hub_delay;
 
   // Carry the reset from the west edge to the hub
   always_ff @(posedge core_clk) begin
@@ -36,13 +39,15 @@ module pg_core_reset
     end
   end
 
-  // Delay the top's own reset by the same two stages, so that the top and every head leave reset together
+  // Delay the top's own reset by the side, pair and head pin stages, so that the top and every head leave reset together
   always_ff @(posedge core_clk) begin
     hub_delay[0] <= trunk[TRUNK_STAGES-1];
-    hub_delay[1] <= hub_delay[0];
+    for (int stage = 1; stage < HUB_STAGES; stage++) begin
+      hub_delay[stage] <= hub_delay[stage-1];
+    end
   end
 
-  assign hub_srst_n = hub_delay[1];
+  assign hub_srst_n = hub_delay[HUB_STAGES-1];
 
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin

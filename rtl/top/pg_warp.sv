@@ -33,21 +33,22 @@ module pg_warp
   output logic              busy
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 8;
   localparam int FRACTION_W = 18;
-  localparam int DIGITS = 10;
+  localparam int DIGITS = 9;
   localparam int H_SUM_W = 34;
   localparam int V_SUM_W = 43;
   localparam logic [FRACTION_W-1:0] ONE = 18'h20000;
 
   // Radix-4 digits of a fraction, each {negative, double, single}
+  // A fraction is at most one (2^17), so the top digit takes only 0, 1 or 2 and nine digits do.
   function automatic logic [3*DIGITS-1:0] recode(input logic [FRACTION_W-1:0] fraction);
-    logic [2*DIGITS:0] bits;
-    logic              high;
-    logic              middle;
-    logic              low;
-    bits = {2'b00, fraction, 1'b0};
-    for (int i = 0; i < DIGITS; i++) begin
+    logic [FRACTION_W:0] bits;
+    logic                high;
+    logic                middle;
+    logic                low;
+    bits = {fraction, 1'b0};
+    for (int i = 0; i < DIGITS - 1; i++) begin
       high = bits[2*i+2];
       middle = bits[2*i+1];
       low = bits[2*i];
@@ -55,39 +56,9 @@ module pg_warp
       recode[3*i+1] = (high & ~middle & ~low) | (~high & middle & low);
       recode[3*i+2] = high & ~(middle & low);
     end
-  endfunction
-
-  // Sum of the digits times a difference, with the inversions' carries gathered in one operand
-  function automatic logic [H_SUM_W-1:0] horizontal_product(input logic [3*DIGITS-1:0] digits,
-                                                           input logic signed [16:0] difference);
-    logic [H_SUM_W-1:0] single;
-    logic [H_SUM_W-1:0] selected;
-    logic [H_SUM_W-1:0] carries;
-    single = H_SUM_W'(difference);
-    carries = '0;
-    horizontal_product = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      selected = ({H_SUM_W{digits[3*i]}} & single) | ({H_SUM_W{digits[3*i+1]}} & (single << 1));
-      horizontal_product = horizontal_product + ((selected ^ {H_SUM_W{digits[3*i+2]}}) << (2*i));
-      carries[2*i] = digits[3*i+2];
-    end
-    horizontal_product = horizontal_product + carries;
-  endfunction
-
-  function automatic logic [V_SUM_W-1:0] vertical_product(input logic [3*DIGITS-1:0] digits,
-                                                         input logic signed [20:0] difference);
-    logic [V_SUM_W-1:0] single;
-    logic [V_SUM_W-1:0] selected;
-    logic [V_SUM_W-1:0] carries;
-    single = V_SUM_W'(difference);
-    carries = '0;
-    vertical_product = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      selected = ({V_SUM_W{digits[3*i]}} & single) | ({V_SUM_W{digits[3*i+1]}} & (single << 1));
-      vertical_product = vertical_product + ((selected ^ {V_SUM_W{digits[3*i+2]}}) << (2*i));
-      carries[2*i] = digits[3*i+2];
-    end
-    vertical_product = vertical_product + carries;
+    recode[3*DIGITS-3] = fraction[16] ^ fraction[15];
+    recode[3*DIGITS-2] = (fraction[16] & fraction[15]) | fraction[17];
+    recode[3*DIGITS-1] = 1'b0;
   endfunction
 
   logic [STAGES-1:0] valid;
@@ -110,7 +81,7 @@ module pg_warp
   logic [FRACTION_W-1:0] fy2 [4];
   logic [31:0]           nodes2 [2][2];
 
-  // Stage 3: node values and differences along x, index [component][row], and the digits of fx
+  // Stage 3: node values along x, index [component][row], their differences for each vertex, and the digits of fx
   logic                  last3;
   logic                  mark3;
   logic [COORD_W-1:0]    x3 [4];
@@ -118,29 +89,48 @@ module pg_warp
   logic [FRACTION_W-1:0] fy3 [4];
   logic [3*DIGITS-1:0]   fx_digits3 [4];
   logic signed [15:0]    base3 [2][2];
-  logic signed [16:0]    delta3 [2][2];
+  logic signed [16:0]    delta3 [4][2][2];
 
-  // Stage 4: results along x, index [vertex][component][row]
+  // Stage 4: products along x in carry-save form, index [vertex][component][row]
   logic                  last4;
   logic                  mark4;
   logic [COORD_W-1:0]    x4 [4];
   logic [COORD_W-1:0]    y4 [4];
   logic [FRACTION_W-1:0] fy4 [4];
-  logic signed [19:0]    h4 [4][2][2];
+  logic signed [15:0]    base4 [2][2];
+  logic [H_SUM_W-1:0]    h_sum4 [4][2][2];
+  logic [H_SUM_W-1:0]    h_carry4 [4][2][2];
 
-  // Stage 5: first row and difference along y, index [vertex][component], and the digits of fy
+  // Stage 5: results along x
   logic                  last5;
   logic                  mark5;
   logic [COORD_W-1:0]    x5 [4];
   logic [COORD_W-1:0]    y5 [4];
-  logic [3*DIGITS-1:0]   fy_digits5 [4];
-  logic signed [19:0]    h0_5 [4][2];
-  logic signed [20:0]    dh5 [4][2];
+  logic [FRACTION_W-1:0] fy5 [4];
+  logic signed [19:0]    h5 [4][2][2];
 
-  // Stage 6: warped vertices
+  // Stage 6: first row and difference along y, index [vertex][component], and the digits of fy
   logic                  last6;
   logic                  mark6;
-  logic [BQ_W-1:0]       warped6;
+  logic [COORD_W-1:0]    x6 [4];
+  logic [COORD_W-1:0]    y6 [4];
+  logic [3*DIGITS-1:0]   fy_digits6 [4];
+  logic signed [19:0]    h0_6 [4][2];
+  logic signed [20:0]    dh6 [4][2];
+
+  // Stage 7: products along y in carry-save form
+  logic                  last7;
+  logic                  mark7;
+  logic [COORD_W-1:0]    x7 [4];
+  logic [COORD_W-1:0]    y7 [4];
+  logic signed [19:0]    h0_7 [4][2];
+  logic [V_SUM_W-1:0]    v_sum7 [4][2];
+  logic [V_SUM_W-1:0]    v_carry7 [4][2];
+
+  // Stage 8: warped vertices
+  logic                  last8;
+  logic                  mark8;
+  logic [BQ_W-1:0]       warped8;
 
   // Advance valid bits on the free-running clock, since they drive the gates
   always_ff @(posedge core_clk) begin
@@ -202,6 +192,7 @@ module pg_warp
   end
 
   // Stage 3: differences between the columns, digits of fx
+  // Each vertex gets its own copy of the differences, to keep their fan-out into the products low.
   always_ff @(posedge stage_clk[2]) begin
     last3 <= last2;
     mark3 <= mark2;
@@ -214,22 +205,29 @@ module pg_warp
     for (int c = 0; c < 2; c++) begin
       for (int r = 0; r < 2; r++) begin
         base3[c][r] <= nodes2[0][r][16*c +: 16];
-        delta3[c][r] <= 17'(signed'(nodes2[1][r][16*c +: 16])) - 17'(signed'(nodes2[0][r][16*c +: 16]));
+        for (int k = 0; k < 4; k++) begin
+          delta3[k][c][r] <= 17'(signed'(nodes2[1][r][16*c +: 16])) - 17'(signed'(nodes2[0][r][16*c +: 16]));
+        end
       end
     end
   end
 
-  // Stage 4: interpolate along x and round
-  logic [H_SUM_W-1:0] horizontal_sum [4][2][2];
+  // Stage 4: multiply along x into carry-save form
+  logic [H_SUM_W-1:0] h_sum [4][2][2];
+  logic [H_SUM_W-1:0] h_carry [4][2][2];
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int r = 0; r < 2; r++) begin
-          horizontal_sum[k][c][r] = {base3[c][r][15], base3[c][r], 17'd0}
-                                    + horizontal_product(fx_digits3[k], delta3[c][r])
-                                    + H_SUM_W'(4096);
-        end
+  for (genvar k = 0; k < 4; k++) begin : g_vertex_x
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      for (genvar r = 0; r < 2; r++) begin : g_row
+        pg_warp_product #(
+          .DIFFERENCE_W (17),
+          .SUM_W        (H_SUM_W)
+        ) u_product (
+          .digits     (fx_digits3[k]),
+          .difference (delta3[k][c][r]),
+          .sum        (h_sum[k][c][r]),
+          .carry      (h_carry[k][c][r])
+        );
       end
     end
   end
@@ -237,64 +235,122 @@ module pg_warp
   always_ff @(posedge stage_clk[3]) begin
     last4 <= last3;
     mark4 <= mark3;
+    base4 <= base3;
     for (int k = 0; k < 4; k++) begin
       x4[k] <= x3[k];
       y4[k] <= y3[k];
       fy4[k] <= fy3[k];
+    end
+    h_sum4 <= h_sum;
+    h_carry4 <= h_carry;
+  end
+
+  // Stage 5: add the node value and round along x
+  logic [H_SUM_W-1:0] horizontal_sum [4][2][2];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 2; c++) begin
         for (int r = 0; r < 2; r++) begin
-          h4[k][c][r] <= horizontal_sum[k][c][r][32:13];
+          horizontal_sum[k][c][r] = h_sum4[k][c][r]
+                                    + h_carry4[k][c][r]
+                                    + {base4[c][r][15], base4[c][r], 17'd4096};
         end
       end
     end
   end
 
-  // Stage 5: difference between the rows, digits of fy
   always_ff @(posedge stage_clk[4]) begin
     last5 <= last4;
     mark5 <= mark4;
     for (int k = 0; k < 4; k++) begin
       x5[k] <= x4[k];
       y5[k] <= y4[k];
-      fy_digits5[k] <= recode(fy4[k]);
+      fy5[k] <= fy4[k];
       for (int c = 0; c < 2; c++) begin
-        h0_5[k][c] <= h4[k][c][0];
-        dh5[k][c] <= 21'(h4[k][c][1]) - 21'(h4[k][c][0]);
+        for (int r = 0; r < 2; r++) begin
+          h5[k][c][r] <= horizontal_sum[k][c][r][32:13];
+        end
       end
     end
   end
 
-  // Stage 6: interpolate along y, round, and add the vertex, which enters above the rounding point
-  logic [V_SUM_W-1:0] vertical_sum [4][2];
-  logic [COORD_W-1:0] coordinate5 [4][2];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      coordinate5[k][0] = x5[k];
-      coordinate5[k][1] = y5[k];
-      for (int c = 0; c < 2; c++) begin
-        vertical_sum[k][c] = {{6{h0_5[k][c][19]}}, h0_5[k][c], 17'd0}
-                             + vertical_product(fy_digits5[k], dh5[k][c])
-                             + {2'b00, coordinate5[k][c], 21'd0}
-                             + V_SUM_W'(1048576);
-      end
-    end
-  end
-
+  // Stage 6: difference between the rows, digits of fy
   always_ff @(posedge stage_clk[5]) begin
     last6 <= last5;
     mark6 <= mark5;
     for (int k = 0; k < 4; k++) begin
+      x6[k] <= x5[k];
+      y6[k] <= y5[k];
+      fy_digits6[k] <= recode(fy5[k]);
       for (int c = 0; c < 2; c++) begin
-        warped6[2*WARP_W*k+WARP_W*c +: WARP_W] <= vertical_sum[k][c][V_SUM_W-1:21];
+        h0_6[k][c] <= h5[k][c][0];
+        dh6[k][c] <= 21'(h5[k][c][1]) - 21'(h5[k][c][0]);
+      end
+    end
+  end
+
+  // Stage 7: multiply along y into carry-save form
+  logic [V_SUM_W-1:0] v_sum [4][2];
+  logic [V_SUM_W-1:0] v_carry [4][2];
+
+  for (genvar k = 0; k < 4; k++) begin : g_vertex_y
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      pg_warp_product #(
+        .DIFFERENCE_W (21),
+        .SUM_W        (V_SUM_W)
+      ) u_product (
+        .digits     (fy_digits6[k]),
+        .difference (dh6[k][c]),
+        .sum        (v_sum[k][c]),
+        .carry      (v_carry[k][c])
+      );
+    end
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
+    last7 <= last6;
+    mark7 <= mark6;
+    h0_7 <= h0_6;
+    for (int k = 0; k < 4; k++) begin
+      x7[k] <= x6[k];
+      y7[k] <= y6[k];
+    end
+    v_sum7 <= v_sum;
+    v_carry7 <= v_carry;
+  end
+
+  // Stage 8: add the first row, round along y, and add the vertex, which enters above the rounding point
+  logic [V_SUM_W-1:0] vertical_sum [4][2];
+  logic [COORD_W-1:0] coordinate7 [4][2];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      coordinate7[k][0] = x7[k];
+      coordinate7[k][1] = y7[k];
+      for (int c = 0; c < 2; c++) begin
+        vertical_sum[k][c] = v_sum7[k][c]
+                             + v_carry7[k][c]
+                             + {{6{h0_7[k][c][19]}}, h0_7[k][c], 17'd0}
+                             + {2'b00, coordinate7[k][c], 21'd1048576};
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
+    last8 <= last7;
+    mark8 <= mark7;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        warped8[2*WARP_W*k+WARP_W*c +: WARP_W] <= vertical_sum[k][c][V_SUM_W-1:21];
       end
     end
   end
 
   assign out_valid = valid[STAGES-1];
-  assign out_data = warped6;
-  assign out_last = last6;
-  assign out_swap = mark6;
+  assign out_data = warped8;
+  assign out_last = last8;
+  assign out_swap = mark8;
 
   assign busy = |valid;
 
