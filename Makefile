@@ -165,3 +165,24 @@ signoff-top: signoff-head top-layout
 signoff: signoff-top
 
 FORCE:
+
+# Continuous integration
+#
+# Every landing runs the function checks at both levels, the flow at full size as far as it goes,
+# the early constraint checks on each placed level, and the project's own checks.
+CI_OUT := $(BUILD)/signoff-ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-early
+ci-function:
+	@for level in $(LEVELS); do \
+	    echo "ci: signoff $(CI_FUNCTION_CHECKS) on $$level"; \
+	    signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level || exit 1; \
+	done
+
+ci-early: layout
+	signoff run signoff/$(HEAD).toml --early $(HEAD_LAYOUT)/5_place.def --out $(BUILD)/signoff-early/$(HEAD)
+	signoff run signoff/$(TOP).toml --early $(TOP_LAYOUT)/5_place.def --out $(BUILD)/signoff-early/$(TOP)
+
+ci: setup test-withdrawn-macro check-config ci-function layout ci-early checks test-checks
+	@echo "ci: every step passed"
