@@ -31,7 +31,12 @@ Clocks and resets
 
 A core reset reaches every core register, in the top and in every head, within
 6 ``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
-cycles after ``core_rst_n`` rises. A fabric reset takes effect at once and ends 3
+cycles after ``core_rst_n`` rises. Outputs are not defined before the reset has
+reached them. A fabric reset takes effect at once. The AHB-Lite slave leaves it 3
+``fabric_clk`` cycles after ``fabric_rst_n`` rises, but the two halves of the
+bridge take longer, because each must see the other leave reset through a
+synchronizer. Until then an access completes with ERROR and has no effect. The
+fabric reset has ended, as seen at the AHB-Lite port, at the latest 16
 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. You can reset one domain alone:
 
 * A core reset clears every core register, both mesh copies and every head. The
@@ -484,8 +489,9 @@ cycles after the last quad has reached the heads, so that their idle flags have
 come back. A quad accepted in the two cycles after a start waits in the top
 until the test ends. While the test runs,
 ``quad_ready`` and ``frame_valid`` stay low. The test writes and reads every
-word of every macro (eight passes of 256 words, in March C- order with
-backgrounds of all zeros and all ones). The first failing read records its
+word of every macro in the six elements of March C- (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; up r0), 2,560 accesses to every macro, with backgrounds
+of all zeros and all ones. The first failing read records its
 macro (0 to 31, macro 2\ *b* + *k* is half *k* of bank *b*, banks 0 to 7 of
 buffer 0 then 8 to 15 of buffer 1), address and read word, and every failing
 read counts. When it ends, MBIST_DONE is set, MBIST_FAIL shows whether any read
