@@ -34,7 +34,9 @@
   "bench": {
     "top": "miyakodori_pg_tb",
     "files": [
+      "tb/models/sram_fault_pkg.sv",
       "model/pg_model_pkg.sv",
+      "tb/pg_bench_pkg.sv",
       "tb/miyakodori_pg_tb.sv"
     ],
     "inc": [],

@@ -21,8 +21,12 @@
   "bench": {
     "top": "miyakodori_pg_tb",
     "files": [
+      "rtl/pg_pkg.sv",
+      "rtl/lib/*.sv",
       "rtl/top/*.sv",
+      "tb/models/sram_fault_pkg.sv",
       "model/pg_model_pkg.sv",
+      "tb/pg_bench_pkg.sv",
       "tb/miyakodori_pg_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,1328 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+module miyakodori_pg_tb;
+
+  import pg_model_pkg::*;
+  import pg_bench_pkg::*;
+
+  // Ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         fabric_clk;
+  logic         fabric_rst_n;
+  logic         quad_valid;
+  logic         quad_ready;
+  logic [159:0] quad_data;
+  logic         quad_last;
+  logic [7:0]   frame_valid;
+  logic [7:0]   frame_ready;
+  logic [255:0] frame_data;
+  logic [7:0]   frame_last;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  // The only slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  miyakodori_pg dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .quad_valid    (quad_valid),
+    .quad_ready    (quad_ready),
+    .quad_data     (quad_data),
+    .quad_last     (quad_last),
+    .frame_valid   (frame_valid),
+    .frame_ready   (frame_ready),
+    .frame_data    (frame_data),
+    .frame_last    (frame_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  real core_period;
+  int seed;
+  longint core_cycle;
+  longint fabric_cycle;
+
+  // Reference model, host and results
+  pg_model model;
+  quad_source source;
+  bench_results results;
+
+  // Host side of the quad stream
+  quad_t presented;
+  bit presenting;
+  bit host_at_boundary;
+  bit hold_tiles;
+  bit hold_quads;
+  longint last_accept_cycle;
+  int quads_accepted;
+
+  // Frame receivers
+  int ready_percent [HEADS];
+  int words_received [HEADS];
+  int frames_received [HEADS];
+  int word_in_frame [HEADS];
+  longint first_word_cycle [HEADS];
+  longint last_word_cycle [HEADS];
+  int word_interval;
+  longint mirrors_on;
+  int stall_cycles [HEADS];
+  int stall_places [HEADS];
+  bit held_valid [HEADS];
+  logic [32:0] held_word [HEADS];
+
+  // Reset and self-test windows
+  bit core_in_reset;
+  longint core_assert_cycle;
+  longint core_release_cycle;
+  bit mbist_watch;
+  longint mbist_first_active;
+  int dropped_in_reset;
+
+  // Stuck bit for the self-test fault run
+  localparam int FAULT_HEAD = 5;
+  localparam int FAULT_BANK = 11;
+  localparam int FAULT_HALF = 1;
+  localparam int FAULT_ADDRESS = 8'hA7;
+  localparam int FAULT_BIT = 19;
+  localparam bit FAULT_VALUE = 1'b1;
+
+  // Checks
+
+  function automatic void fail(string message);
+    results.fail(message, $realtime, core_cycle);
+  endfunction
+
+  function automatic void check_value(string what, logic [31:0] got, logic [31:0] want);
+    if (got !== want) fail($sformatf("%s read 0x%08h, expected 0x%08h", what, got, want));
+  endfunction
+
+  // Clocks and watchdog
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.7407;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #0.3;
+    forever #1.25 fabric_clk = ~fabric_clk;
+  end
+
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 120.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
+
+  // Core reset in the model and in the receivers
+  function automatic void reset_state();
+    model.reset();
+    for (int h = 0; h < HEADS; h++) word_in_frame[h] = 0;
+  endfunction
+
+  // Quads taken at the port
+
+  function automatic void accept_quad(quad_t quad);
+    if (core_in_reset) begin
+      if (core_cycle > core_assert_cycle + 3) fail($sformatf("quad accepted during core reset (asserted at cycle %0d)", core_assert_cycle));
+      dropped_in_reset++;
+      return;
+    end
+    last_accept_cycle = core_cycle;
+    quads_accepted++;
+    model.accept_quad(pack_quad(quad), quad.last);
+  endfunction
+
+  // Quad driver
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (quad_valid === 1'b1 && quad_ready === 1'b1) begin
+      accept_quad(presented);
+      presenting = 1'b0;
+    end
+    if (!presenting && source.queue.size() > 0 && !hold_quads && !(host_at_boundary && hold_tiles)) begin
+      presented = source.queue.pop_front();
+      host_at_boundary = presented.last;
+      presenting = 1'b1;
+      quad_data <= pack_quad(presented);
+      quad_last <= presented.last;
+    end
+    quad_valid <= presenting;
+  end
+
+  // Frame receivers
+
+  always @(posedge core_clk) begin
+    for (int h = 0; h < HEADS; h++) begin
+      frame_ready[h] <= ($urandom_range(99) < ready_percent[h]);
+    end
+  end
+
+  function automatic void take_word(int head, logic [31:0] data, logic last);
+    frame_word_t want;
+    if (core_in_reset) begin
+      if (core_cycle > core_assert_cycle + 3) fail($sformatf("head %0d frame word during core reset", head));
+      return;
+    end
+    if (model.expected[head].size() == 0) begin
+      fail($sformatf("head %0d sent word 0x%08h with no frame expected", head, data));
+      return;
+    end
+    want = model.expected[head].pop_front();
+    if (data !== want.data || last !== want.last) begin
+      fail($sformatf("head %0d frame %0d word %0d: got 0x%08h last %b, expected 0x%08h last %b",
+                     head, frames_received[head], word_in_frame[head], data, last, want.data, want.last));
+    end
+    if (words_received[head] > 0 && word_interval > 0 && core_cycle - last_word_cycle[head] > word_interval) begin
+      stall_cycles[head] += int'(core_cycle - last_word_cycle[head]) - word_interval;
+      stall_places[head]++;
+    end
+    mirrors_on += $countones(data);
+    if (words_received[head] == 0) first_word_cycle[head] = core_cycle;
+    last_word_cycle[head] = core_cycle;
+    words_received[head]++;
+    word_in_frame[head]++;
+    if (want.last) begin
+      frames_received[head]++;
+      word_in_frame[head] = 0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int h = 0; h < HEADS; h++) begin
+      if (held_valid[h] && !core_in_reset) begin
+        if (frame_valid[h] !== 1'b1) fail($sformatf("head %0d dropped frame_valid before the transfer", h));
+        else if ({frame_last[h], frame_data[32 * h +: 32]} !== held_word[h]) fail($sformatf("head %0d changed a held frame word", h));
+      end
+      if (frame_valid[h] === 1'b1 && frame_ready[h] === 1'b1) take_word(h, frame_data[32 * h +: 32], frame_last[h]);
+      held_valid[h] = frame_valid[h] === 1'b1 && frame_ready[h] !== 1'b1;
+      held_word[h] = {frame_last[h], frame_data[32 * h +: 32]};
+    end
+  end
+
+  // Quiet outputs in reset and during the self-test
+  always @(posedge core_clk) begin
+    if (core_in_reset && core_cycle > core_assert_cycle + 3 && core_cycle <= core_release_cycle + 3) begin
+      if (quad_ready !== 1'b0) fail($sformatf("quad_ready %b during core reset (asserted at cycle %0d)", quad_ready, core_assert_cycle));
+      if (frame_valid !== 8'h00) fail($sformatf("frame_valid %b during core reset (asserted at cycle %0d)", frame_valid, core_assert_cycle));
+    end
+    if (mbist_watch && mbist_first_active < 0 && (quad_ready !== 1'b0 || frame_valid !== 8'h00)) begin
+      mbist_first_active = core_cycle;
+    end
+  end
+
+  // AHB-Lite master
+
+  // One bus process serves every transfer, so its code stands once
+  bit request_valid = 1'b0;
+  bit request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic [2:0] request_size;
+  logic [31:0] response_data;
+  bit response_error;
+
+  // Drives right after the fabric_clk edge at which the request was posted
+  always begin
+    wait (request_valid);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= request_address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= request_write;
+    ahb_hsize <= request_size;
+    do @(posedge fabric_clk); while (ahb_hready !== 1'b1);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= request_write ? request_data : 32'h0;
+    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+    response_data = ahb_hrdata;
+    response_error = ahb_hresp === 1'b1;
+    if (ahb_hresp === 1'bx) fail($sformatf("hresp unknown at 0x%04h", request_address));
+    request_valid = 1'b0;
+  end
+
+  // Call right after a fabric_clk edge; the address phase is taken at the next edge with hready
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    request_write = write;
+    request_address = address;
+    request_data = write_data;
+    request_size = size;
+    request_valid = 1'b1;
+    wait (!request_valid);
+    read_data = response_data;
+    error = response_error;
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    @(posedge fabric_clk);
+    ahb_transfer(1'b1, address, data, 3'd2, unused, error);
+    if (!error) model.note_write(address, data);
+  endtask
+
+  task automatic write_ok(logic [15:0] address, logic [31:0] data);
+    bit error;
+    write_register(address, data, error);
+    if (error) fail($sformatf("write 0x%08h to 0x%04h got ERROR", data, address));
+  endtask
+
+  task automatic write_error(logic [15:0] address, logic [31:0] data);
+    bit error;
+    write_register(address, data, error);
+    if (!error) fail($sformatf("write 0x%08h to 0x%04h got OKAY, expected ERROR", data, address));
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data, output bit error);
+    @(posedge fabric_clk);
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, data, error);
+  endtask
+
+  task automatic read_ok(logic [15:0] address, output logic [31:0] data);
+    bit error;
+    read_register(address, data, error);
+    if (error) fail($sformatf("read of 0x%04h got ERROR", address));
+  endtask
+
+  task automatic read_check(logic [15:0] address, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_ok(address, data);
+    if ((data & mask) !== (want & mask)) fail($sformatf("read 0x%04h gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, want, mask));
+  endtask
+
+  task automatic read_error(logic [15:0] address);
+    logic [31:0] data;
+    bit error;
+    read_register(address, data, error);
+    if (!error) fail($sformatf("read of 0x%04h got OKAY, expected ERROR", address));
+  endtask
+
+  function automatic logic [15:0] head_register(int head, logic [7:0] offset);
+    return HEAD_BASE + 16'(head) * 16'h0100 + 16'(offset);
+  endfunction
+
+  // Configuration tasks
+
+  task automatic write_geometry(int head, geometry_t value);
+    logic [15:0] base;
+    base = head < 0 ? HEAD_ALL : head_register(head, 8'h00);
+    write_ok(base + FRAME_SIZE, {5'b0, value.rows, 5'b0, value.mirrors});
+    write_ok(base + ORIGIN_X, {12'b0, value.origin_x});
+    write_ok(base + ORIGIN_Y, {12'b0, value.origin_y});
+    write_ok(base + MIRROR_STEP, {18'b0, value.step_y, value.step_x});
+    write_ok(base + ROW_STEP, {value.row_step_y, value.row_step_x});
+    write_ok(base + THRESHOLD, {24'b0, value.threshold});
+  endtask
+
+  task automatic write_mesh(int mesh_x [MESH_NODES], int mesh_y [MESH_NODES]);
+    for (int n = 0; n < MESH_NODES; n++) begin
+      write_ok(REG_MESH_PENDING + 16'(4 * n), {mesh_y[n][15:0], mesh_x[n][15:0]});
+    end
+  endtask
+
+  task automatic write_windows(int window_x [HEADS], int window_y [HEADS]);
+    for (int h = 0; h < HEADS; h++) begin
+      write_ok(head_register(h, WINDOW_X), 32'(window_x[h]));
+      write_ok(head_register(h, WINDOW_Y), 32'(window_y[h]));
+    end
+  endtask
+
+  task automatic wait_swap_done(int limit_cycles = 40000);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle;
+    forever begin
+      read_ok(REG_STATUS, status);
+      if (!status[0]) break;
+      if (core_cycle - start > limit_cycles) begin
+        fail("SWAP_ARMED stayed set");
+        break;
+      end
+    end
+  endtask
+
+  // Commits with the host held at a tile boundary, so the swap lands on the next tile
+  task automatic commit();
+    hold_tiles = 1'b1;
+    wait_presented_boundary();
+    write_ok(REG_COMMIT, 32'h1);
+    hold_tiles = 1'b0;
+  endtask
+
+  // Waits until the host has handed over every quad up to a tile boundary
+  task automatic wait_presented_boundary();
+    while (presenting || !host_at_boundary) @(posedge core_clk);
+  endtask
+
+  task automatic wait_host_idle(int limit_cycles = 200000);
+    longint start;
+    start = core_cycle;
+    while (presenting || source.queue.size() > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit_cycles) begin
+        fail($sformatf("host still holds %0d quads", source.queue.size()));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int total_words();
+    int total;
+    total = 0;
+    for (int h = 0; h < HEADS; h++) total += words_received[h];
+    return total;
+  endfunction
+
+  function automatic bit frames_done();
+    for (int h = 0; h < HEADS; h++) begin
+      if (model.expected[h].size() > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_frames(int limit_cycles = 200000);
+    longint start;
+    start = core_cycle;
+    wait_host_idle(limit_cycles);
+    while (!frames_done()) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit_cycles) begin
+        for (int h = 0; h < HEADS; h++) begin
+          if (model.expected[h].size() > 0) fail($sformatf("head %0d still owes %0d frame words", h, model.expected[h].size()));
+        end
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_heads_idle(int limit_cycles = 20000);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle;
+    forever begin
+      read_ok(REG_STATUS, status);
+      if (status[15:8] == 8'hFF && !status[3]) break;
+      if (core_cycle - start > limit_cycles) begin
+        fail($sformatf("heads not idle, STATUS 0x%08h", status));
+        break;
+      end
+    end
+  endtask
+
+  // Reset sequences
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = 0;
+    core_release_cycle = 64'h7FFF_FFFF;
+    repeat (8) @(posedge fabric_clk);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_release_cycle = core_cycle;
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b1;
+    repeat (4) @(posedge core_clk);
+    core_in_reset = 1'b0;
+    repeat (8) @(posedge fabric_clk);
+  endtask
+
+  // Asserts the core reset between edges and releases it on an edge
+  task automatic core_reset_pulse(int cycles_low);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_assert_cycle = core_cycle;
+    core_release_cycle = 64'h7FFF_FFFF;
+    reset_state();
+    repeat (cycles_low) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_release_cycle = core_cycle;
+    repeat (3) @(posedge core_clk);
+    core_in_reset = 1'b0;
+  endtask
+
+  // Test settings
+
+  function automatic geometry_t frame_geometry(int mirrors, int rows, int origin_x, int origin_y, int step_x, int step_y,
+                                               int row_step_x, int row_step_y, int threshold);
+    geometry_t value;
+    value.mirrors = 11'(mirrors);
+    value.rows = 11'(rows);
+    value.origin_x = 20'(origin_x);
+    value.origin_y = 20'(origin_y);
+    value.step_x = 8'(step_x);
+    value.step_y = 6'(step_y);
+    value.row_step_x = 16'(row_step_x);
+    value.row_step_y = 16'(row_step_y);
+    value.threshold = 8'(threshold);
+    return value;
+  endfunction
+
+  function automatic void random_mesh(int largest, output int mesh_x [MESH_NODES], output int mesh_y [MESH_NODES]);
+    for (int n = 0; n < MESH_NODES; n++) begin
+      mesh_x[n] = random_range(-largest, largest);
+      mesh_y[n] = random_range(-largest, largest);
+    end
+  endfunction
+
+  // Windows side by side, west to east, inside one mesh cell
+  task automatic swath_windows(int origin_x, int origin_y, output int window_x [HEADS], output int window_y [HEADS]);
+    for (int h = 0; h < HEADS; h++) begin
+      window_x[h] = origin_x + 4096 * h;
+      window_y[h] = origin_y;
+    end
+  endtask
+
+  // Mesh, windows and geometry for traffic, taking effect at the next tile
+  task automatic setup_traffic(int mirrors, int rows, int mesh_largest);
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    int window_x [HEADS];
+    int window_y [HEADS];
+    random_mesh(mesh_largest, mesh_x, mesh_y);
+    write_mesh(mesh_x, mesh_y);
+    swath_windows(CELL + 16 * random_range(0, 4000), 2 * CELL + 16 * random_range(0, 4000), window_x, window_y);
+    write_windows(window_x, window_y);
+    for (int h = 0; h < HEADS; h++) begin
+      write_geometry(h, frame_geometry(mirrors, rows, 256 * 4 + random_range(0, 255), 256 * 4 + random_range(0, 255),
+                                       random_range(200, 255), random_range(-32, 31),
+                                       random_range(-40, 40), random_range(256, 300), random_range(48, 200)));
+    end
+    commit();
+  endtask
+
+  function automatic void report_tiles();
+    string line;
+    line = "";
+    for (int h = 0; h < HEADS; h++) line = {line, $sformatf(" %0d/%0d", model.quads_passed[h], model.pixels_touched[h])};
+    $display("  quads/pixels a head so far:%s", line);
+  endfunction
+
+  // Tests
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  task automatic check_reset_values();
+    $display("Checking reset values and access errors");
+    read_check(REG_STATUS, 32'h0000_FF00);
+    read_check(REG_ID, 32'h4D50_0100, 32'hFFFF_FF00);
+    for (int h = 0; h < HEADS; h += 7) begin
+      read_check(head_register(h, CTRL), 32'h1);
+      read_check(head_register(h, HEAD_STATUS), 32'h1);
+      read_check(head_register(h, FRAME_SIZE), 32'h0438_0780);
+      read_check(head_register(h, MIRROR_STEP), 32'h0000_001F);
+      read_check(head_register(h, ROW_STEP), 32'h0020_0000);
+      read_check(head_register(h, THRESHOLD), 32'h80);
+      read_check(head_register(h, WINDOW_X), 32'h0);
+      read_check(head_register(h, LATENCY), 32'h0);
+      read_check(head_register(h, FRAME_COUNT), 32'h0);
+      read_check(head_register(h, MBIST_FAIL_COUNT), 32'h0);
+    end
+    read_check(REG_MESH_PENDING + 16'd320, 32'h0);
+    read_check(REG_MESH_ACTIVE, 32'h0);
+    write_error(REG_ID, 32'h1234_5678);
+    write_error(REG_STATUS, 32'h0);
+    write_error(REG_MESH_ACTIVE + 16'd4, 32'h1);
+    write_error(head_register(3, LATENCY), 32'h5);
+    write_error(head_register(5, WINDOW_X_ACTIVE), 32'h5);
+    read_error(REG_COMMIT);
+    read_error(REG_MBIST_START);
+    read_error(HEAD_ALL + 16'(THRESHOLD));
+    read_error(16'h0010);
+    read_error(16'h2000);
+    write_error(16'h0800, 32'h1);
+    begin
+      logic [31:0] data;
+      bit error;
+      @(posedge fabric_clk);
+      ahb_transfer(1'b1, head_register(2, THRESHOLD), 32'h11, 3'd1, data, error);
+      if (!error) fail("16-bit write got OKAY");
+      @(posedge fabric_clk);
+      ahb_transfer(1'b0, REG_ID, 32'h0, 3'd0, data, error);
+      if (!error) fail("8-bit read got OKAY");
+    end
+    read_check(head_register(2, THRESHOLD), 32'h80);
+    write_ok(head_register(6, THRESHOLD), 32'hFFFF_FF5A);
+    read_check(head_register(6, THRESHOLD), 32'h5A);
+    read_check(head_register(5, THRESHOLD), 32'h80);
+    write_ok(HEAD_ALL + 16'(THRESHOLD), 32'h77);
+    read_check(head_register(1, THRESHOLD), 32'h77);
+    read_check(head_register(6, THRESHOLD), 32'h77);
+    write_ok(REG_MESH_PENDING + 16'd4 * 16'd80, 32'h8001_7FFF);
+    read_check(REG_MESH_PENDING + 16'd4 * 16'd80, 32'h8001_7FFF);
+    write_ok(REG_MESH_PENDING + 16'd4 * 16'd80, 32'h0);
+    write_ok(head_register(4, WINDOW_Y), 32'hFFFF_FFFF);
+    read_check(head_register(4, WINDOW_Y), 32'h000F_FFFF);
+    write_ok(head_register(4, WINDOW_Y), 32'h0);
+    write_ok(HEAD_ALL + 16'(THRESHOLD), 32'h80);
+  endtask
+
+  task automatic read_figures();
+    logic [31:0] data;
+    int largest;
+    largest = 0;
+    read_ok(REG_ID, data);
+    $display("FIGURE lanes %0d", data[7:0]);
+    for (int h = 0; h < HEADS; h++) begin
+      read_ok(head_register(h, LATENCY), data);
+      if (data[31:4] != 0) fail($sformatf("head %0d LATENCY 0x%08h has bits above [3:0]", h, data));
+      if (int'(data[3:0]) > largest) largest = int'(data[3:0]);
+    end
+    $display("FIGURE mirror_latency %0d", largest);
+  endtask
+
+  task automatic check_frame_counts();
+    for (int h = 0; h < HEADS; h++) begin
+      read_check(head_register(h, FRAME_COUNT), 32'(frames_received[h] & 16'hFFFF));
+    end
+  endtask
+
+  task automatic test_workload();
+    int tiles;
+    int quads_per_head;
+    int largest_px;
+    int mirrors;
+    int rows;
+    real total;
+    int lanes;
+    logic [31:0] id;
+    if (!$value$plusargs("tiles=%d", tiles)) tiles = 6;
+    if (!$value$plusargs("quads=%d", quads_per_head)) quads_per_head = 6;
+    if (!$value$plusargs("quad_px=%d", largest_px)) largest_px = 10;
+    if (!$value$plusargs("mirrors=%d", mirrors)) mirrors = 256;
+    if (!$value$plusargs("rows=%d", rows)) rows = 64;
+    $display("Sustained workload: %0d tiles, %0d quads a head a tile, frames of %0d x %0d mirrors", tiles, quads_per_head, mirrors, rows);
+    read_ok(REG_ID, id);
+    lanes = int'(id[7:0]);
+    if (lanes > 0) word_interval = 32 / lanes;
+    setup_traffic(mirrors, rows, 96);
+    for (int t = 0; t < tiles; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, quads_per_head, largest_px, 2, 2, 230, 64);
+    wait_frames();
+    report_tiles();
+    total = 0.0;
+    for (int h = 0; h < HEADS; h++) begin
+      real rate;
+      rate = 0.0;
+      if (words_received[h] > 1) rate = 32.0 * (words_received[h] - 1) / real'(last_word_cycle[h] - first_word_cycle[h]);
+      $display("  head %0d: %0d frames, %0d words, %0.3f states a cycle, %0d cycles lost in %0d places",
+               h, frames_received[h], words_received[h], rate, stall_cycles[h], stall_places[h]);
+      total += rate;
+    end
+    $display("FIGURE states_per_cycle %0.3f", total / HEADS);
+    read_figures();
+    check_frame_counts();
+    wait_heads_idle();
+    read_check(REG_STATUS, 32'h0000_FF00);
+  endtask
+
+  // Polls until the self-test ends; the ports must stay quiet up to the last poll that saw it busy
+  task automatic wait_mbist(output logic [31:0] status);
+    longint start;
+    longint poll_start;
+    longint last_busy;
+    start = core_cycle;
+    last_busy = -1;
+    forever begin
+      poll_start = core_cycle;
+      read_ok(REG_STATUS, status);
+      if (!status[1]) break;
+      last_busy = poll_start;
+      if (core_cycle - start > 60000) begin
+        fail("self-test did not finish");
+        break;
+      end
+    end
+    mbist_watch = 1'b0;
+    if (mbist_first_active >= 0 && mbist_first_active <= last_busy) begin
+      fail($sformatf("quad_ready or frame_valid high at cycle %0d while the self-test ran", mbist_first_active));
+    end
+    $display("  self-test ended within %0d cycles of its start", core_cycle - start);
+  endtask
+
+  task automatic start_mbist_watch();
+    mbist_first_active = -1;
+    mbist_watch = 1'b1;
+  endtask
+
+  task automatic run_mbist(output logic [31:0] status);
+    write_ok(REG_MBIST_START, 32'h1);
+    start_mbist_watch();
+    wait_mbist(status);
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] status;
+    logic [31:0] data;
+    int total;
+    check_reset_values();
+    $display("Self-test on every macro");
+    run_mbist(status);
+    if (status[2]) fail("STATUS.MBIST_FAIL set on a clean run");
+    total = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      read_check(head_register(h, HEAD_STATUS), 32'h5, 32'h0000_007F);
+      read_ok(head_register(h, MBIST_FAIL_COUNT), data);
+      total += int'(data[15:0]);
+    end
+    $display("FIGURE mbist_miscompares %0d", total);
+    $display("Traffic after the self-test");
+    setup_traffic(128, 32, 64);
+    for (int t = 0; t < 2; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 4, 10, 2, 2, 110, 30);
+    wait_frames();
+    report_tiles();
+  endtask
+
+  task automatic test_mbist_fault();
+    logic [31:0] status;
+    logic [31:0] want_data;
+    $display("Self-test with bit %0d of word 0x%02h stuck at %0d in %s%s", FAULT_BIT, FAULT_ADDRESS, FAULT_VALUE,
+             sram_fault_pkg::fault_head, sram_fault_pkg::fault_macro);
+    want_data = FAULT_VALUE ? (32'h1 << FAULT_BIT) : ~(32'h1 << FAULT_BIT);
+    wait_heads_idle();
+    run_mbist(status);
+    if (!status[2]) fail("STATUS.MBIST_FAIL clear with a stuck bit");
+    for (int h = 0; h < HEADS; h++) begin
+      if (h == FAULT_HEAD) begin
+        read_check(head_register(h, HEAD_STATUS), 32'hD, 32'h0000_007F);
+        read_check(head_register(h, MBIST_FAIL_WHERE), 32'(2 * FAULT_BANK + FAULT_HALF) | 32'(FAULT_ADDRESS) << 8);
+        read_check(head_register(h, MBIST_FAIL_DATA), want_data);
+        read_check(head_register(h, MBIST_FAIL_COUNT), 32'(march_failures(FAULT_VALUE)));
+      end else begin
+        read_check(head_register(h, HEAD_STATUS), 32'h5, 32'h0000_007F);
+        read_check(head_register(h, MBIST_FAIL_COUNT), 32'h0);
+        read_check(head_register(h, MBIST_FAIL_WHERE), 32'h0);
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit error;
+    longint accepted_before;
+    int x [4];
+    int y [4];
+    $display("Core reset in mid-traffic");
+    setup_traffic(128, 32, 64);
+    for (int t = 0; t < 4; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 5, 10, 2, 2, 110, 30);
+    while (frames_received[0] < 1 || word_in_frame[0] < 20) @(posedge core_clk);
+
+    // Keep the next quad for the first cycle after the reset
+    hold_quads = 1'b1;
+    while (presenting) @(posedge core_clk);
+    source.queue.delete();
+    x = '{16'h0100, 16'h0300, 16'h0320, 16'h0110};
+    y = '{16'h0100, 16'h00F0, 16'h0280, 16'h0300};
+    fork
+      core_reset_pulse(12);
+      begin
+        repeat (8) @(posedge core_clk);
+        source.queue.push_back(source.make_quad(x, y));
+        hold_quads = 1'b0;
+        while (!presenting) @(posedge core_clk);
+        hold_quads = 1'b1;
+      end
+      begin
+        @(negedge core_rst_n);
+        @(posedge core_rst_n);
+        // First fabric cycle after the release, seen through three synchronizer stages, and three cycles more
+        repeat (6) @(posedge fabric_clk);
+        ahb_transfer(1'b1, HEAD_ALL + 16'(FRAME_SIZE), 32'h0020_0080, 3'd2, data, error);
+        if (error) begin
+          fail("first access after the core reset got ERROR");
+          retry_until_okay(HEAD_ALL + 16'(FRAME_SIZE), data, 1'b1, 32'h0020_0080);
+        end
+        model.note_write(HEAD_ALL + 16'(FRAME_SIZE), 32'h0020_0080);
+      end
+    join
+    for (int h = 0; h < HEADS; h++) frames_at_reset[h] = frames_received[h];
+    accepted_before = quads_accepted;
+    // Release at edge R, reset ended at R + 3, so the held quad is due at R + 4
+    if (last_accept_cycle <= core_release_cycle) fail("the quad held through the core reset was not taken");
+    else if (last_accept_cycle - core_release_cycle > 4) fail($sformatf("the quad held through the core reset was taken %0d cycles after the release, not 4", last_accept_cycle - core_release_cycle));
+    if (dropped_in_reset > 0) $display("  %0d quads taken while the reset took effect", dropped_in_reset);
+    read_check(head_register(3, FRAME_SIZE), 32'h0020_0080);
+    read_check(REG_STATUS, 32'h0, 32'h0000_0007);
+    for (int h = 0; h < HEADS; h++) begin
+      write_geometry(h, frame_geometry(128, 32, 256 * 3, 256 * 2 + 40, 255, 3 * h - 10, 7, 260, 64 + 8 * h));
+    end
+    hold_quads = 1'b0;
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 10, 2, 2, 100, 25);
+    wait_frames();
+    report_tiles();
+    $display("Traffic after the core reset with a new mesh");
+    setup_traffic(128, 32, 64);
+    for (int t = 0; t < 2; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 4, 10, 2, 2, 110, 30);
+    wait_frames();
+    check_frame_counts_after_reset();
+  endtask
+
+  // Frame counts restart at a core reset, so count only what came after it
+  int frames_at_reset [HEADS];
+
+  task automatic check_frame_counts_after_reset();
+    for (int h = 0; h < HEADS; h++) begin
+      read_check(head_register(h, FRAME_COUNT), 32'((frames_received[h] - frames_at_reset[h]) & 16'hFFFF));
+    end
+  endtask
+
+  // Repeats an access until OKAY and reports how many fabric cycles that took
+  task automatic retry_until_okay(logic [15:0] address, output logic [31:0] data, input bit write = 1'b0, input logic [31:0] write_data = 32'h0);
+    bit error;
+    longint start;
+    start = fabric_cycle;
+    do begin
+      ahb_transfer(write, address, write_data, 3'd2, data, error);
+    end while (error && fabric_cycle - start < 100);
+    $display("  the access was served %0d fabric cycles later", fabric_cycle - start);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    bit error;
+    $display("Fabric reset in mid-traffic");
+    setup_traffic(128, 32, 64);
+    for (int t = 0; t < 5; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 5, 10, 2, 2, 110, 30);
+    while (frames_received[0] < 1) @(posedge core_clk);
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    repeat (3) @(posedge fabric_clk);
+
+    // Ignored while in reset
+    ahb_transfer(1'b1, head_register(1, THRESHOLD), 32'h33, 3'd2, data, error);
+    if (error) fail("write during the fabric reset got ERROR");
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, data, error);
+    if (error) fail("read during the fabric reset got ERROR");
+    repeat (4) @(posedge fabric_clk);
+    fabric_rst_n <= 1'b1;
+
+    // First cycle after the reset ends
+    repeat (3) @(posedge fabric_clk);
+    ahb_transfer(1'b0, head_register(1, THRESHOLD), 32'h0, 3'd2, data, error);
+    if (error) begin
+      fail("first access after the fabric reset got ERROR");
+      retry_until_okay(head_register(1, THRESHOLD), data);
+    end
+    check_value("THRESHOLD after the ignored write", data, 32'(model.geometry[1].threshold));
+    write_ok(head_register(2, CTRL), 32'h1);
+    wait_frames();
+    report_tiles();
+    check_frame_counts();
+  endtask
+
+  task automatic test_backpressure();
+    int head;
+    head = 3;
+    $display("Random back-pressure on head %0d", head);
+    ready_percent[head] = 45;
+    ready_percent[6] = 90;
+    setup_traffic(128, 32, 64);
+    for (int t = 0; t < 4; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 5, 10, 2, 2, 110, 30);
+    wait_frames();
+    report_tiles();
+    check_frame_counts();
+  endtask
+
+  // Starts a write and asserts a reset while it waits for the core
+  task automatic write_during_reset(logic [15:0] address, bit core, output bit error);
+    logic [31:0] data;
+    fork
+      begin
+        @(posedge fabric_clk);
+        ahb_transfer(1'b1, address, 32'h1, 3'd2, data, error);
+      end
+      begin
+        @(posedge fabric_clk);
+        do @(posedge fabric_clk); while (ahb_hready !== 1'b1);
+        #0.4;
+        if (core) begin
+          core_rst_n = 1'b0;
+          core_in_reset = 1'b1;
+          core_assert_cycle = core_cycle;
+          core_release_cycle = 64'h7FFF_FFFF;
+          reset_state();
+        end else begin
+          fabric_rst_n = 1'b0;
+        end
+      end
+    join
+    repeat (6) @(posedge fabric_clk);
+    if (core) begin
+      @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      core_release_cycle = core_cycle;
+      repeat (3) @(posedge core_clk);
+      core_in_reset = 1'b0;
+    end else begin
+      fabric_rst_n <= 1'b1;
+    end
+    repeat (10) @(posedge fabric_clk);
+  endtask
+
+  task automatic check_one_mbist();
+    logic [31:0] status;
+    wait_mbist(status);
+    repeat (400) @(posedge fabric_clk);
+    read_check(REG_STATUS, 32'h0, 32'h0000_0002);
+    read_check(head_register(0, HEAD_STATUS), 32'h4, 32'h0000_0006);
+  endtask
+
+  // New mesh, windows and geometry in the pending copies
+  task automatic load_panel();
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    int window_x [HEADS];
+    int window_y [HEADS];
+    random_mesh(200, mesh_x, mesh_y);
+    write_mesh(mesh_x, mesh_y);
+    swath_windows(16 * random_range(100, 400), 16 * random_range(100, 300), window_x, window_y);
+    write_windows(window_x, window_y);
+    write_geometry(-1, frame_geometry(64, 32, 256 * 8, 256 * 8, 255, 5, 3, 256, 100));
+  endtask
+
+  task automatic test_pending_write();
+    bit error;
+    logic [31:0] status;
+    $display("Core reset during a pending MBIST_START");
+    write_during_reset(REG_MBIST_START, 1'b1, error);
+    if (!error) fail("MBIST_START cut by a core reset got OKAY");
+    read_check(REG_STATUS, 32'h0, 32'h0000_0007);
+    read_check(head_register(2, HEAD_STATUS), 32'h0, 32'h0000_000E);
+    repeat (100) @(posedge fabric_clk);
+    read_check(REG_STATUS, 32'h0, 32'h0000_0007);
+    wait_heads_idle();
+    write_ok(REG_MBIST_START, 32'h1);
+    start_mbist_watch();
+    check_one_mbist();
+
+    $display("Fabric reset during a pending MBIST_START");
+    write_during_reset(REG_MBIST_START, 1'b0, error);
+    read_ok(REG_STATUS, status);
+    $display("  after the fabric reset MBIST_BUSY is %0d", status[1]);
+    write_ok(REG_MBIST_START, 32'h1);
+    start_mbist_watch();
+    check_one_mbist();
+
+    $display("Core reset during a pending COMMIT");
+    write_during_reset(REG_COMMIT, 1'b1, error);
+    if (!error) fail("COMMIT cut by a core reset got OKAY");
+    read_check(REG_STATUS, 32'h0, 32'h0000_0007);
+    load_panel();
+    repeat (100) @(posedge fabric_clk);
+    read_check(REG_STATUS, 32'h0, 32'h0000_0001);
+    write_ok(REG_COMMIT, 32'h1);
+    swap_tiles();
+
+    $display("Fabric reset during a pending COMMIT");
+    load_panel();
+    write_during_reset(REG_COMMIT, 1'b0, error);
+    read_ok(REG_STATUS, status);
+    $display("  after the fabric reset SWAP_ARMED is %0d", status[0]);
+    if (status[0]) begin
+      model.swap_armed = 1'b1;
+      write_error(REG_COMMIT, 32'h1);
+    end else begin
+      write_ok(REG_COMMIT, 32'h1);
+    end
+    swap_tiles();
+
+    $display("Core reset during a pending mesh write");
+    write_during_reset(REG_MESH_PENDING + 16'd4 * 16'd40, 1'b1, error);
+    if (!error) fail("mesh write cut by a core reset got OKAY");
+    read_check(REG_MESH_PENDING + 16'd4 * 16'd40, 32'h0);
+    read_check(REG_MESH_PENDING + 16'd4 * 16'd41, 32'h0);
+  endtask
+
+  // Checks that one armed swap lands on the next tile and on no later one
+  task automatic swap_tiles();
+    read_check(REG_STATUS, 32'h1, 32'h0000_0001);
+    write_error(REG_COMMIT, 32'h1);
+    write_error(REG_MESH_PENDING + 16'd8, 32'h1);
+    write_error(head_register(2, WINDOW_X), 32'h1);
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 10, 2, 2, 60, 30);
+    wait_frames();
+    wait_swap_done();
+    if (model.swaps_applied != 1) fail($sformatf("%0d swaps in the model", model.swaps_applied));
+    model.swaps_applied = 0;
+    for (int n = 0; n < MESH_NODES; n += 10) begin
+      read_check(REG_MESH_ACTIVE + 16'(4 * n), {model.mesh_active_y[n][15:0], model.mesh_active_x[n][15:0]});
+    end
+    read_check(head_register(7, WINDOW_X_ACTIVE), 32'(model.window_active_x[7]));
+    read_check(head_register(7, WINDOW_Y_ACTIVE), 32'(model.window_active_y[7]));
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 10, 2, 2, 60, 30);
+    wait_frames();
+    read_check(REG_STATUS, 32'h0, 32'h0000_0001);
+    report_tiles();
+  endtask
+
+  task automatic test_mesh_lines();
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    int window_x [HEADS];
+    int window_y [HEADS];
+    int corner_x [4];
+    int corner_y [4];
+    int node [4];
+    int sign_x [4];
+    int sign_y [4];
+    $display("Quads on every internal mesh line");
+    write_geometry(-1, frame_geometry(256, 48, 0, 256 * 40, 255, 0, 0, 256, 96));
+    random_mesh(160, mesh_x, mesh_y);
+    write_mesh(mesh_x, mesh_y);
+    for (int h = 0; h < 7; h++) begin
+      window_x[h] = (h + 1) * CELL - 2048;
+      window_y[h] = (h + 1) * CELL - 1024;
+    end
+    window_x[7] = 4 * CELL - 2048;
+    window_y[7] = 2 * CELL - 1024;
+    write_windows(window_x, window_y);
+    commit();
+    for (int h = 0; h < HEADS; h++) begin
+      source.queue_node_quads(window_x[h] + 2048, window_y[h] + 1024, 16 * random_range(6, 30));
+      source.queue_line_quads(window_x[h] + 2048, window_y[h] + 1024, 16 * random_range(20, 60));
+    end
+    source.queue[$].last = 1'b1;
+    wait_frames();
+    report_tiles();
+
+    $display("Largest displacements at the panel corners, inward");
+    wait_swap_done();
+    node = '{0, 8, 72, 80};
+    corner_x = '{0, 20'hFFFFF, 0, 20'hFFFFF};
+    corner_y = '{0, 0, 20'hFFFFF, 20'hFFFFF};
+    sign_x = '{1, -1, 1, -1};
+    sign_y = '{1, 1, -1, -1};
+    random_mesh(40, mesh_x, mesh_y);
+    for (int c = 0; c < 4; c++) begin
+      mesh_x[node[c]] = sign_x[c] > 0 ? 32767 : -32768;
+      mesh_y[node[c]] = sign_y[c] > 0 ? 32767 : -32768;
+    end
+    write_mesh(mesh_x, mesh_y);
+    for (int c = 0; c < 4; c++) begin
+      // Warped corner lands about 2048 pixels inside the panel
+      window_x[c] = sign_x[c] > 0 ? 32767 - 1024 : (1 << 20) - 32768 - 3072;
+      window_y[c] = sign_y[c] > 0 ? 32767 - 512 : (1 << 20) - 32768 - 1536;
+      // Where a 20-bit wrap of the same corner would land
+      window_x[c + 4] = sign_x[c] > 0 ? (1 << 20) - 4096 : 0;
+      window_y[c + 4] = sign_y[c] > 0 ? (1 << 20) - 2048 : 0;
+    end
+    write_windows(window_x, window_y);
+    commit();
+    source.queue_corner_quads(corner_x, corner_y);
+    wait_frames();
+    report_tiles();
+
+    $display("Largest displacements at the panel corners, outward");
+    wait_swap_done();
+    for (int c = 0; c < 4; c++) begin
+      mesh_x[node[c]] = sign_x[c] > 0 ? -32768 : 32767;
+      mesh_y[node[c]] = sign_y[c] > 0 ? -32768 : 32767;
+      window_x[c] = sign_x[c] > 0 ? 0 : (1 << 20) - 4096;
+      window_y[c] = sign_y[c] > 0 ? 0 : (1 << 20) - 2048;
+      window_x[c + 4] = sign_x[c] > 0 ? (1 << 20) - 32768 - 2048 : 32767 - 2048;
+      window_y[c + 4] = sign_y[c] > 0 ? (1 << 20) - 32768 - 1024 : 32767 - 1024;
+    end
+    write_mesh(mesh_x, mesh_y);
+    write_windows(window_x, window_y);
+    commit();
+    source.queue_corner_quads(corner_x, corner_y);
+    wait_frames();
+    report_tiles();
+  endtask
+
+  task automatic test_swap_order();
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    int window_x [HEADS];
+    int window_y [HEADS];
+    longint start;
+    $display("Commit with old-panel quads held by a stalled head");
+    setup_traffic(64, 32, 80);
+    ready_percent[0] = 0;
+    for (int t = 0; t < 3; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 2, 8, 2, 2, 50, 25);
+    wait_host_idle();
+    repeat (20) @(posedge core_clk);
+    random_mesh(300, mesh_x, mesh_y);
+    write_mesh(mesh_x, mesh_y);
+    swath_windows(model.window_pending_x[0] + 16 * 40, model.window_pending_y[0] + 16 * 24, window_x, window_y);
+    write_windows(window_x, window_y);
+    commit();
+    for (int t = 0; t < 2; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 2, 8, 2, 2, 50, 25);
+    repeat (300) @(posedge core_clk);
+    ready_percent[0] = 100;
+    wait_frames();
+    wait_swap_done();
+    report_tiles();
+
+    $display("Windows changing between tiles while old quads wait in the queues");
+    for (int h = 0; h < HEADS; h++) ready_percent[h] = 30 + 10 * h;
+    for (int t = 0; t < 3; t++) begin
+      wait_swap_done();
+      swath_windows(model.window_pending_x[0] + 16 * random_range(-30, 30), model.window_pending_y[0] + 16 * random_range(-20, 20), window_x, window_y);
+      write_windows(window_x, window_y);
+      commit();
+      write_error(head_register(t, WINDOW_Y), 32'h0);
+      source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 8, 2, 2, 50, 25);
+    end
+    wait_frames();
+    wait_swap_done();
+    for (int h = 0; h < HEADS; h++) ready_percent[h] = 100;
+
+    $display("Commit while the first quads of the next tile are held in the top");
+    ready_percent[5] = 0;
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 2, 8, 2, 2, 50, 25);
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 2, 8, 2, 2, 50, 25);
+    // A third tile opens with quads for the stalled head between the others, so its queue fills and the rest wait in the top
+    for (int k = 0; k < 30; k++) begin
+      source.queue.push_back(source.random_quad(model.window_pending_x[5] + 16 * random_range(2, 50), model.window_pending_y[5] + 16 * random_range(2, 25), 16 * 5, 16 * 4));
+      source.queue.push_back(source.random_quad(model.window_pending_x[k % 5] + 16 * random_range(2, 50), model.window_pending_y[k % 5] + 16 * random_range(2, 25), 16 * 6, 16 * 5));
+    end
+    start = core_cycle;
+    while ((source.queue.size() > 0 || presenting) && core_cycle - last_accept_cycle < 200 && core_cycle - start < 20000) @(posedge core_clk);
+    $display("  %0d quads taken, the host %s", quads_accepted, presenting ? "waits at the port" : "is idle");
+    random_mesh(300, mesh_x, mesh_y);
+    write_mesh(mesh_x, mesh_y);
+    swath_windows(model.window_pending_x[0] - 16 * 35, model.window_pending_y[0] + 16 * 10, window_x, window_y);
+    write_windows(window_x, window_y);
+    if (!model.tile_open) fail("the open tile was not taken before the commit");
+    write_ok(REG_COMMIT, 32'h1);
+    for (int k = 0; k < 5; k++) source.queue.push_back(source.random_quad(model.window_active_x[k + 3] + 16 * 30, model.window_active_y[k + 3] + 16 * 20, 16 * 6, 16 * 5));
+    source.queue[$].last = 1'b1;
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 2, 8, 2, 2, 50, 25);
+    repeat (200) @(posedge core_clk);
+    ready_percent[5] = 100;
+    wait_frames();
+    wait_swap_done();
+    report_tiles();
+
+    $display("Commit after a core reset, before the first quad");
+    core_reset_pulse(6);
+    for (int h = 0; h < HEADS; h++) frames_at_reset[h] = frames_received[h];
+    repeat (12) @(posedge fabric_clk);
+    random_mesh(400, mesh_x, mesh_y);
+    write_mesh(mesh_x, mesh_y);
+    swath_windows(3 * CELL + 16 * 500, 5 * CELL + 16 * 300, window_x, window_y);
+    write_windows(window_x, window_y);
+    write_geometry(-1, frame_geometry(64, 32, 256 * 6, 256 * 5, 255, -7, 2, 256, 90));
+    commit();
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 8, 2, 2, 50, 25);
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 8, 2, 2, 50, 25);
+    wait_frames();
+    wait_swap_done();
+    report_tiles();
+    check_frame_counts_after_reset();
+  endtask
+
+  task automatic test_tile_edges();
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    int window_x [HEADS];
+    int window_y [HEADS];
+    geometry_t edges [HEADS];
+    $display("Mirror runs at the largest pitch and slope along the east and south edges");
+    for (int n = 0; n < MESH_NODES; n++) begin
+      mesh_x[n] = 0;
+      mesh_y[n] = 0;
+    end
+    write_mesh(mesh_x, mesh_y);
+    for (int h = 0; h < HEADS; h++) begin
+      window_x[h] = 4 * CELL + 8192 * h + 16 * random_range(0, 40);
+      window_y[h] = CELL + 4096 * h + 16 * random_range(0, 40);
+    end
+    write_windows(window_x, window_y);
+    // East edge, slope up and down
+    edges[0] = frame_geometry(64, 40, 256 * 196 + 77, 256 * 2, 255, 31, 0, 256 * 3 + 17, 40);
+    edges[1] = frame_geometry(64, 40, 256 * 200 + 200, 256 * 126, 255, -32, 1, 256 * 3 - 9, 100);
+    // South edge, slope up and down
+    edges[2] = frame_geometry(256, 12, 256 * 3 + 5, 256 * 90 + 130, 255, 31, 0, 256 * 3, 60);
+    edges[3] = frame_geometry(256, 12, 256 * 0 + 200, 256 * 130 + 3, 255, -32, 0, -(256 * 2) - 5, 120);
+    // Southeast corner and the north-west outside the tile
+    edges[4] = frame_geometry(96, 24, 256 * 180 + 33, 256 * 110, 255, 31, -64, 256 + 40, 8);
+    edges[5] = frame_geometry(96, 24, -(256 * 12) - 40, -(256 * 8), 255, -32, 96, 256 + 100, 24);
+    edges[6] = frame_geometry(128, 20, 256 * 150, 256 * 100 + 255, 255, 31, 40, 256 * 2, 200);
+    edges[7] = frame_geometry(64, 40, 256 * 230 + 128, 256 * 60, 128, -32, 0, 256 + 128, 1);
+    for (int h = 0; h < HEADS; h++) write_geometry(h, edges[h]);
+    commit();
+    source.queue_edge_quads(model.window_pending_x, model.window_pending_y);
+    wait_frames();
+    report_tiles();
+    $display("Second tile, geometry of the neighbouring head");
+    wait_heads_idle();
+    for (int h = 0; h < HEADS; h++) write_geometry(h, edges[(h + 1) % HEADS]);
+    source.queue_edge_quads(model.window_pending_x, model.window_pending_y);
+    wait_frames();
+    report_tiles();
+  endtask
+
+  task automatic test_busy_rules();
+    int head;
+    longint start;
+    $display("MBIST_START during traffic");
+    setup_traffic(128, 32, 64);
+    for (int t = 0; t < 4; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 4, 10, 2, 2, 110, 30);
+    while (frames_received[2] < 1) @(posedge core_clk);
+    write_error(REG_MBIST_START, 32'h1);
+    read_check(REG_STATUS, 32'h0, 32'h0000_0002);
+    wait_frames();
+    report_tiles();
+    wait_heads_idle();
+
+    $display("Second MBIST_START while the self-test runs");
+    write_ok(REG_MBIST_START, 32'h1);
+    start_mbist_watch();
+    write_ok(REG_MBIST_START, 32'h1);
+    read_check(REG_STATUS, 32'h2, 32'h0000_0002);
+    read_check(head_register(4, HEAD_STATUS), 32'h2, 32'h0000_0002);
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 2, 8, 2, 2, 100, 25);
+    check_one_mbist();
+    wait_frames();
+
+    $display("A run of 40 quads for one head");
+    head = 2;
+    start = core_cycle;
+    for (int k = 0; k < 40; k++) begin
+      source.queue.push_back(source.random_quad(model.window_pending_x[head] + 16 * random_range(2, 110), model.window_pending_y[head] + 16 * random_range(2, 28),
+                                       16 * random_range(2, 8), 16 * random_range(2, 8)));
+    end
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 8, 2, 2, 100, 25);
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 8, 2, 2, 100, 25);
+    wait_host_idle();
+    $display("  the host sent the run and two tiles in %0d cycles", core_cycle - start);
+    wait_frames();
+    report_tiles();
+    check_frame_counts();
+  endtask
+
+  // Main sequence
+
+  initial begin
+    model = new();
+    source = new();
+    results = new();
+    core_cycle = 0;
+    fabric_cycle = 0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    quad_valid = 1'b0;
+    quad_data = '0;
+    quad_last = 1'b0;
+    frame_ready = 8'h00;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    presenting = 1'b0;
+    request_valid = 1'b0;
+    host_at_boundary = 1'b1;
+    hold_tiles = 1'b0;
+    hold_quads = 1'b0;
+    mbist_watch = 1'b0;
+    mbist_first_active = -1;
+    word_interval = 0;
+    mirrors_on = 0;
+    model.swaps_applied = 0;
+    quads_accepted = 0;
+    dropped_in_reset = 0;
+    last_accept_cycle = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      ready_percent[h] = 100;
+      words_received[h] = 0;
+      frames_received[h] = 0;
+      frames_at_reset[h] = 0;
+      first_word_cycle[h] = 0;
+      last_word_cycle[h] = 0;
+      held_valid[h] = 1'b0;
+      held_word[h] = '0;
+      stall_cycles[h] = 0;
+      stall_places[h] = 0;
+    end
+    reset_state();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    if (test_name == "mbist_fault") begin
+      sram_fault_pkg::fault_head = $sformatf("u_head_%0d.", FAULT_HEAD);
+      sram_fault_pkg::fault_macro = $sformatf("g_bank[%0d].g_half[%0d].", FAULT_BANK, FAULT_HALF);
+      sram_fault_pkg::fault_addr = FAULT_ADDRESS;
+      sram_fault_pkg::fault_bit = FAULT_BIT;
+      sram_fault_pkg::fault_value = FAULT_VALUE;
+      sram_fault_pkg::fault_enable = 1'b1;
+    end
+    $display("Test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "backpressure": test_backpressure();
+      "pending_write": test_pending_write();
+      "mesh_lines": test_mesh_lines();
+      "swap_order": test_swap_order();
+      "tile_edges": test_tile_edges();
+      "busy_rules": test_busy_rules();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge core_clk);
+    for (int h = 0; h < HEADS; h++) begin
+      if (model.expected[h].size() > 0) fail($sformatf("head %0d still owes %0d words", h, model.expected[h].size()));
+    end
+    $display("Done at %0.1f ns, %0d core cycles, %0d tiles, %0d quads, %0d frame words with %0d mirrors on",
+             $realtime, core_cycle, model.tiles_accepted, quads_accepted, total_words(), mirrors_on);
+    if (results.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", results.errors);
+    $finish;
+  end
+
+endmodule
