@@ -14,11 +14,19 @@ foreach line [split [read $source_sdc] "\n"] {
 close $source_sdc
 close $copy
 set ::env(SDC) $plain_sdc
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
+# Time on the extracted wires, so that the clock's insertion delay enters the view
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(OUT)/abstract_$corner.spef
+write_spef $spef
+read_spef $spef
+report_clock_latency > $::env(OUT)/reports/clock_latency_$corner.txt
+
 # Write the timing view of this corner
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT)/${design}_$corner.lib
+file delete $spef
 
 # Write the physical view once, from the slow corner's session
 if {$corner eq $place_corner} {

@@ -1,23 +1,30 @@
 # Layout stages
 
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 SRAM_LEF ?= $(abspath build/platform/lef/fakeram7_256x32.lef)
 SRAM_LIB ?= $(abspath build/platform/lib/fakeram7_256x32.lib)
 
 HEAD_NETLIST ?= build/pg_head/synth/pg_head.v
 HEAD_SDC ?= constraints/pg_head.sdc
 HEAD_LAYOUT = build/pg_head/layout
+HEAD_FINAL = build/pg_head/final
 HEAD_ABSTRACT = build/pg_head/abstract
 TOP_NETLIST ?= build/miyakodori_pg/synth/miyakodori_pg.v
 TOP_SDC ?= constraints/miyakodori_pg.sdc
 TOP_LAYOUT = build/miyakodori_pg/layout
 LAYOUT_CORNERS = SS FF
+REPAIR_CORNERS = SS FF
+ABSTRACT_CORNERS = SS TT FF
 
 # Views that each level reads beside the cells
 $(HEAD_LAYOUT)/%: LAYOUT_DESIGN = pg_head
 $(HEAD_LAYOUT)/%: LAYOUT_SDC = $(HEAD_SDC)
 $(HEAD_LAYOUT)/%: LAYOUT_LEFS = $(SRAM_LEF)
 $(HEAD_LAYOUT)/%: LAYOUT_LIBS = $(SRAM_LIB)
+$(HEAD_FINAL)/%: LAYOUT_DESIGN = pg_head
+$(HEAD_FINAL)/%: LAYOUT_SDC = $(HEAD_SDC)
+$(HEAD_FINAL)/%: LAYOUT_LEFS = $(SRAM_LEF)
+$(HEAD_FINAL)/%: LAYOUT_LIBS = $(SRAM_LIB)
 $(HEAD_ABSTRACT)/%: LAYOUT_DESIGN = pg_head
 $(HEAD_ABSTRACT)/%: LAYOUT_SDC = $(HEAD_SDC)
 $(HEAD_ABSTRACT)/%: LAYOUT_LEFS = $(SRAM_LEF)
@@ -28,21 +35,21 @@ $(TOP_LAYOUT)/%: LAYOUT_LEFS = $(abspath $(HEAD_ABSTRACT))/pg_head.lef
 $(TOP_LAYOUT)/%: LAYOUT_LIBS = $(abspath $(HEAD_ABSTRACT))/pg_head_%CORNER%.lib
 
 # Run one stage script on the previous stage's checkpoint
-# $(1) script, $(2) input, $(3) log name, $(4) corner
+# $(1) script, $(2) input, $(3) log name, $(4) corner, $(5) corners that repair sees together
 define run_layout
 	mkdir -p $(@D)/reports
-	DESIGN=$(LAYOUT_DESIGN) THREADS=$(LAYOUT_THREADS) CORNER=$(4) \
+	DESIGN=$(LAYOUT_DESIGN) THREADS=$(LAYOUT_THREADS) CORNER=$(4) CORNERS="$(5)" \
 	FLOW_IN=$(abspath $(2)) OUT=$(abspath $(@D)) SDC=$(abspath $(LAYOUT_SDC)) \
 	MACRO_LEFS="$(LAYOUT_LEFS)" MACRO_LIBS="$(LAYOUT_LIBS)" \
 	$(PNR) -exit $(abspath $(1)) > $(@D)/$(3).log 2>&1 || (tail -20 $(@D)/$(3).log; exit 1)
-	@grep -h "^floorplan:\|^scan:\|^place:\|^route:" $(@D)/$(3).log || true
+	@grep -h "^floorplan:\|^scan:\|^place:\|^clock:\|^route:\|^final:" $(@D)/$(3).log || true
 endef
 
 LAYOUT_COMMON = flow/load.tcl flow/$(notdir $*).cfg
 
 .SECONDEXPANSION:
 .PRECIOUS: %/layout/1_floorplan.odb %/layout/2_grid.odb %/layout/3_scan.odb %/layout/4_global_place.odb \
-    %/layout/5_place.odb %/layout/6_global_route.odb
+    %/layout/5_place.odb %/layout/6_clock_tree.odb %/layout/7_global_route.odb %/layout/8_detail_route.odb
 
 $(HEAD_LAYOUT)/1_floorplan.odb: $(HEAD_NETLIST) $(HEAD_SDC) flow/head_floorplan.tcl flow/load.tcl flow/pg_head.cfg
 	$(call run_layout,flow/head_floorplan.tcl,$<,1_floorplan,SS)
@@ -63,11 +70,35 @@ $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top_floorplan.tcl 
 %/layout/5_place.odb: %/layout/4_global_place.odb flow/place.tcl $$(LAYOUT_COMMON)
 	$(call run_layout,flow/place.tcl,$<,5_place,SS)
 
-%/layout/6_global_route.odb: %/layout/5_place.odb flow/global_route.tcl $$(LAYOUT_COMMON)
-	$(call run_layout,flow/global_route.tcl,$<,6_global_route,SS)
+# Clock tree, routing and the final checkpoint repair at the slow and fast corners together
+%/layout/6_clock_tree.odb: %/layout/5_place.odb flow/clock_tree.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/clock_tree.tcl,$<,6_clock_tree,SS,$(REPAIR_CORNERS))
 
-# Abstract of the placed head, one session a corner
-$(HEAD_ABSTRACT)/pg_head_%.lib: $(HEAD_LAYOUT)/6_global_route.odb flow/abstract.tcl flow/load.tcl flow/pg_head.cfg
+%/layout/7_global_route.odb: %/layout/6_clock_tree.odb flow/global_route.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/global_route.tcl,$<,7_global_route,SS,$(REPAIR_CORNERS))
+
+%/layout/8_detail_route.odb: %/layout/7_global_route.odb flow/detail_route.tcl $$(LAYOUT_COMMON)
+	$(call run_layout,flow/detail_route.tcl,$<,8_detail_route,SS,$(REPAIR_CORNERS))
+
+# Final layout, netlist and parasitics of the head
+$(HEAD_FINAL)/pg_head.def: $(HEAD_LAYOUT)/8_detail_route.odb flow/final.tcl flow/load.tcl flow/pg_head.cfg
+	$(call run_layout,flow/final.tcl,$<,final,SS,$(REPAIR_CORNERS))
+
+$(HEAD_FINAL)/pg_head.odb $(HEAD_FINAL)/pg_head.v: $(HEAD_FINAL)/pg_head.def
+	test -f $@
+
+# GDS from the routed DEF and the cells' own layouts; the SRAMs have none and stay abstracts
+CELL_GDS = $(foreach flavor,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_EMPTY = fakeram*
+
+$(HEAD_FINAL)/pg_head.gds: $(HEAD_FINAL)/pg_head.def flow/stream_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py -rd def=$(abspath $<) -rd gds=$(abspath $@) \
+	    -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	    -rd cells="$(CELL_GDS)" -rd empty="$(GDS_EMPTY)" > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	@grep -h "^gds:" $(@D)/gds.log
+
+# Views of the routed head for the top, one session a corner
+$(HEAD_ABSTRACT)/pg_head_%.lib: $(HEAD_FINAL)/pg_head.odb flow/abstract.tcl flow/load.tcl flow/pg_head.cfg
 	$(call run_layout,flow/abstract.tcl,$<,abstract_$*,$*)
 
 $(HEAD_ABSTRACT)/pg_head.lef: $(HEAD_ABSTRACT)/pg_head_SS.lib
@@ -87,7 +118,8 @@ $(TOP_LAYOUT)/placed.png: PICTURE_WIDTH = 4800
 	grep "^floorplan check" $(@D)/floorplan_check.log > $@
 
 .PHONY: head-layout top-layout layout
-head-layout: $(HEAD_LAYOUT)/6_global_route.odb $(HEAD_ABSTRACT)/pg_head.lef $(HEAD_ABSTRACT)/pg_head_FF.lib \
+head-layout: $(HEAD_FINAL)/pg_head.gds $(HEAD_ABSTRACT)/pg_head.lef \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(HEAD_ABSTRACT)/pg_head_$(corner).lib) \
     $(HEAD_LAYOUT)/placed.png $(HEAD_LAYOUT)/floorplan_check.txt
-top-layout: $(TOP_LAYOUT)/6_global_route.odb $(TOP_LAYOUT)/placed.png $(TOP_LAYOUT)/floorplan_check.txt
+top-layout: $(TOP_LAYOUT)/5_place.odb $(TOP_LAYOUT)/placed.png $(TOP_LAYOUT)/floorplan_check.txt
 layout: head-layout top-layout

@@ -107,6 +107,52 @@ if {[info exists head_master]} {
   }
 }
 
+# Return a free legal spot for a cell west of a pin, in the row nearest the pin, with that row's orientation
+# The spot keeps two sites free on either side, for its own and its neighbour's placement padding.
+proc latch_spot {block master fixed_boxes pin_x pin_y} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $pin_x - $width} {
+      set distance [expr {$pin_x - min($pin_x, [$box xMax]) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      lappend rows [list $distance $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set y [$box yMin]
+    set gap [expr {2 * $step}]
+    set x [expr {[$box xMin] + (min($pin_x, [$box xMax]) - $width - $gap - [$box xMin]) / $step * $step}]
+    for {} {$x >= [$box xMin] + $gap} {incr x -$step} {
+      set free 1
+      foreach fixed $fixed_boxes {
+        lassign $fixed x0 y0 x1 y1
+        if {$x - $gap < $x1 && $x + $width + $gap > $x0 && $y < $y1 && $y + $height > $y0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [list $x $y [$row getOrient]]
+      }
+    }
+  }
+  error "no free row spot west of ($pin_x, $pin_y)"
+}
+
+# Collect the fixed cells, the taps among them, that a latch must not overlap
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Stitch each chain from its scan input through its flops to a lockup latch, then through the blocks
 # The latch ends the level's own segment, so that the next segment may be clocked later.
 set report [open $::env(OUT)/reports/scan_chains.txt w]
@@ -132,21 +178,31 @@ dict for {chain ordered} $chain_flops {
   [$latch findITerm CLK] connect $clock_net
   if {[llength $blocks] > 0} {
     set previous [odb::dbNet_create $block "scan_${chain}_lockup"]
-    set target [lindex $blocks 0]
-    set target_box [$target getBBox]
-    set target_x [$target_box xMin]
-    set target_y [expr {([$target_box yMin] + [$target_box yMax]) / 2}]
+    [$latch findITerm Q] connect $previous
+
+    # Fix the latch in the row beside the first block's scan input
+    # The latch launches on the falling edge, so the wire from it to the block pin must be short.
+    lassign [[[lindex $blocks 0] findITerm $port_in] getAvgXY] found pin_x pin_y
+    lassign [latch_spot $block $lockup $fixed_boxes $pin_x $pin_y] x y orient
+    $latch setOrient $orient
+    $latch setLocation $x $y
+    $latch setPlacementStatus FIRM
+    set box [$latch getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+    # Keep the padding sites beside the latch empty, which legalization does not do for a fixed cell
+    set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $gap}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]
   } else {
     set previous [free_port $block $port_out]
+    [$latch findITerm Q] connect $previous
     set pin_box [[lindex [[$block findBTerm $port_out] getBPins] 0] getBBox]
-    set target_x [$pin_box xMin]
-    set target_y [$pin_box yMin]
+    set x [expr {max([$core xMin], min([$core xMax] - [$lockup getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$lockup getHeight], [$pin_box yMin]))}]
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
   }
-  [$latch findITerm Q] connect $previous
-  set x [expr {max([$core xMin], min([$core xMax] - [$lockup getWidth], $target_x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$lockup getHeight], $target_y))}]
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
   set names {}
   foreach block_inst $blocks {
     set scan_input [$block_inst findITerm $port_in]

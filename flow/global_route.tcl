@@ -1,5 +1,6 @@
 # Global route
 
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
 # Route with room kept on the crowded lower layers
@@ -9,13 +10,28 @@ foreach {layer adjustment} $layer_adjustments {
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $::env(OUT)/reports/congestion.rpt -allow_congestion -verbose
 
+# Repair setup, then hold at every corner, on the routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repaired.rpt
+
 # Time on the routes
 estimate_parasitics -global_routing
-report_worst_slack -max > $::env(OUT)/reports/route_timing.txt
+report_clock_latency > $::env(OUT)/reports/route_timing.txt
+report_worst_slack -max >> $::env(OUT)/reports/route_timing.txt
+report_worst_slack -min >> $::env(OUT)/reports/route_timing.txt
 report_tns >> $::env(OUT)/reports/route_timing.txt
 report_checks -path_delay max -group_path_count 5 >> $::env(OUT)/reports/route_timing.txt
-puts [format "route: worst slack %.1f ps, tns %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+report_checks -path_delay min -group_path_count 5 >> $::env(OUT)/reports/route_timing.txt
+report_design_area
+puts [format "route: setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Save
-write_db $::env(OUT)/6_global_route.odb
-write_guides $::env(OUT)/6_global_route.guide
+write_db $::env(OUT)/7_global_route.odb
+write_guides $::env(OUT)/7_global_route.guide

@@ -41,7 +41,10 @@ if {$channel < $pin_channel_min} {
   puts "floorplan: pin channel widened from [format %.2f $channel] to $pin_channel_min um"
   set channel $pin_channel_min
 }
-set pair_pitch [expr {ceil((2 * $macro_width + $channel) / $site_width) * $site_width}]
+# Neighbouring macros stand apart by at least the macro spacing. Abutted, a wire to a macro's
+# edge pin breaks the spacing rule to its neighbour's obstruction, and the rounding of the pair
+# pitch to sites would leave obstructions a few nm apart.
+set pair_pitch [expr {ceil((2 * $macro_width + $channel + $macro_spacing) / $site_width) * $site_width}]
 set core_width [expr {($pairs - 1) * $pair_pitch + 2 * $macro_width + $channel}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
@@ -64,9 +67,40 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set row_y {}
 set core_top [expr {$core_margin + $core_height}]
 lappend row_y [expr {floor(($core_top - $macro_height - $core_margin) / $row_height) * $row_height + $core_margin}]
-lappend row_y [expr {[lindex $row_y 0] - $macro_height}]
-lappend row_y [expr {$core_margin + $macro_height}]
+lappend row_y [expr {[lindex $row_y 0] - $macro_height - $macro_spacing}]
+lappend row_y [expr {$core_margin + $macro_height + $macro_spacing}]
 lappend row_y $core_margin
+
+# Move each macro row onto the pin layer's tracks
+# place_macro -exact keeps the given place, so a row off the tracks leaves every macro pin
+# without an access point for the router.
+set pin_grid [$block findTrackGrid [$tech findLayer $macro_pin_layer]]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
+set pin_offset ""
+foreach mterm [$macro_master_db getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$pin_offset eq "" && [[$box getTechLayer] getName] eq $macro_pin_layer} {
+        set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+# The north rows move down and the south rows up, so that every row stays inside the core.
+set snapped {}
+set core_middle [expr {$core_margin + $core_height / 2}]
+foreach y $row_y {
+  set center [expr {round($y * $dbu) + $pin_offset}]
+  set steps [expr {($center - $track_origin) / double($track_step)}]
+  if {$y > $core_middle} {
+    set steps [expr {floor($steps)}]
+  } else {
+    set steps [expr {ceil($steps)}]
+  }
+  set center [expr {$track_origin + round($steps) * $track_step}]
+  lappend snapped [expr {($center - $pin_offset) / double($dbu)}]
+}
+set row_y $snapped
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp $macro_name_pattern $name -> word half]} {

@@ -6,21 +6,35 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $flow_dir/$design.cfg
 set_thread_count $::env(THREADS)
 
-# Read the cell and macro views of one corner
+# Read the cell and macro views of one corner, or of several for repair
+# A stage that repairs at several corners sets CORNERS; the first one named is then the
+# corner of reports and of estimates that take no corner.
 set corner $place_corner
-if {[info exists ::env(CORNER)]} {
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corner $::env(CORNER)
 }
-set vt_names {R RVT L LVT SL SLVT}
-foreach flavor $cell_flavors {
-  set vt [dict get $vt_names $flavor]
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-    read_liberty [lindex $files 0]
-  }
+set session_corners [list $corner]
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  set session_corners $::env(CORNERS)
+  set corner [lindex $session_corners 0]
+  define_corners {*}$session_corners
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty [string map [list %CORNER% $corner] $lib]
+set vt_names {R RVT L LVT SL SLVT}
+foreach lib_corner $session_corners {
+  set corner_option {}
+  if {[llength $session_corners] > 1} {
+    set corner_option [list -corner $lib_corner]
+  }
+  foreach flavor $cell_flavors {
+    set vt [dict get $vt_names $flavor]
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]]
+      read_liberty {*}$corner_option [lindex $files 0]
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$corner_option [string map [list %CORNER% $lib_corner] $lib]
+  }
 }
 
 # Read the layout, or the netlist at the first stage
@@ -38,8 +52,22 @@ if {[string match *.odb $::env(FLOW_IN)]} {
   link_design $design
 }
 
-# Constraints and wire values
-read_sdc $::env(SDC)
+# Wire values, then constraints
+# Behind the tree the constraints are read on estimated wires, so that the port delays count
+# from a register whose clock arrives near the registers' mean.
 source $platform/setRC.tcl
+if {[info exists clock_layer]} {
+  set_wire_rc -clock -layer $clock_layer
+}
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+  estimate_parasitics -placement
+}
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $dont_use_cells
 file mkdir $::env(OUT)/reports
