@@ -81,8 +81,8 @@ set_output_delay {*}$core_outside -min 0.0 $south_outputs
 # Heads
 #
 # The heads' timing views carry their north pins. Each head lands those inputs in registers beside
-# the pins and drives those outputs from registers beside the pins, and keeps 140 ps of the cycle
-# for them. The top's strip registers therefore have 740.7 - 22.2 - 140 = 578.5 ps to reach the
+# the pins and drives those outputs from registers beside the pins, and keeps 200 ps of the cycle
+# for them. The top's strip registers therefore have 740.7 - 22.2 - 200 = 518.5 ps to reach the
 # farthest head pin, or to take a head's answer, which the head's own constraints use as its input
 # and output delay.
 

@@ -54,16 +54,22 @@ set_load 10.0 [all_outputs]
 # buffered wire from the hub to the farthest head, and takes the head's answers into registers
 # there too. The head therefore lands every north input in a register beside its pin and drives
 # every north output from a register beside its pin. Inside the head an input keeps the pin's
-# wire and buffer (about 40 ps), the register's setup (about 30 ps at the slow corner) and the
-# skew between the levels (about 30 ps). An output keeps the register's clock to output (about
-# 60 ps), the wire and buffer to the pin (about 30 ps) and the same skew. With 140 ps kept inside,
-# the top takes 740.7 - 22.2 - 140 = 578.5 ps, which is the input and the output delay here.
+# wire and buffer (about 40 ps), the register's setup (about 30 ps at the slow corner), the skew
+# between the levels (about 30 ps), and the 5% derates on both clock paths, which cost about
+# 35 ps at the slow corner with 320 ps of insertion delay and no pessimism removal between the
+# levels. An output keeps the register's clock to output (about 60 ps), the wire and buffer to
+# the pin (about 30 ps), the same skew and the same derates. With 200 ps kept inside, the top
+# takes 740.7 - 22.2 - 200 = 518.5 ps, which is the input and the output delay here.
+#
+# The top launches every north input from a register, so its data leaves no earlier than that
+# register's clock to output at the fast corner (about 30 ps): the inputs' minimum delay is 25 ps.
 set core_outside [at_mean_arrival core_clk]
-set north_budget 578.5
+set north_budget 518.5
+set north_hold 25.0
 set north_inputs [get_ports {core_srst_n bq_valid bq_data* bq_last bq_swap csr_valid csr_write csr_addr* csr_wdata* csr_mbist_start}]
 set north_outputs [get_ports {bq_ready csr_ack csr_error csr_rdata* csr_idle csr_mbist_busy csr_mbist_fail}]
 set_input_delay {*}$core_outside -max $north_budget $north_inputs
-set_input_delay {*}$core_outside -min 0.0 $north_inputs
+set_input_delay {*}$core_outside -min $north_hold $north_inputs
 set_output_delay {*}$core_outside -max $north_budget $north_outputs
 set_output_delay {*}$core_outside -min 0.0 $north_outputs
 

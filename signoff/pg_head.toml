@@ -21,8 +21,8 @@ sdc = ["constraints/pg_head.sdc"]
 [[timing.port]]
 name = ["core_srst_n", "bq_*", "csr_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.5785]
-output_ns = [0.0, 0.5785]
+input_ns = [0.025, 0.5185]
+output_ns = [0.0, 0.5185]
 
 [[timing.port]]
 name = ["frame_*"]
