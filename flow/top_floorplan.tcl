@@ -42,7 +42,7 @@ set row_height [expr {[$site_db getHeight] / $dbu}]
 set head_pitch [expr {ceil(($head_width + $head_channel) / $site_width) * $site_width}]
 set core_height [expr {ceil(($south_margin + $head_height + $north_strip) / $row_height) * $row_height}]
 set hub_width [expr {ceil($hub_area / ($hub_utilization * $head_height) / $site_width) * $site_width}]
-set core_width [expr {$head_count * $head_pitch + $hub_width}]
+set core_width [expr {$west_channel + $head_count * $head_pitch + $hub_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: heads %.2f x %.2f um, hub %.2f um wide for %.0f um2, die %.2f x %.2f um (aspect %.2f)" \
@@ -55,10 +55,10 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Place the heads west to east with the hub after head 3
+# Place the heads west to east after the west channel, with the hub after head 3
 set head_y [expr {$core_margin + ceil($south_margin / $row_height) * $row_height}]
 set head_x [dict create]
-set x $core_margin
+set x [expr {$core_margin + $west_channel}]
 for {set index 0} {$index < $head_count} {incr index} {
   set inst [dict get $heads $index]
   dict set head_x $index $x
@@ -71,8 +71,41 @@ for {set index 0} {$index < $head_count} {incr index} {
   }
 }
 
+# Cut the north strip's rows over the heads beside the hub
+# The hub's own logic would otherwise spread there and take the tracks that the broadcast, the
+# register bus and the scan chains need to leave the hub. The top rows stay whole, so that the
+# rails of the hub and the strip remain joined.
+set head_top [expr {round(($head_y + $head_height + $macro_halo) * $dbu)}]
+set rails_bottom [expr {round(($core_margin + $core_height - $strip_rail_rows * $row_height) * $dbu)}]
+set keepout_west [expr {round(($hub_x - $strip_keepout) * $dbu)}]
+set keepout_east [expr {round(($hub_x + $hub_width + $strip_keepout) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $head_top || [$box yMin] >= $rails_bottom} {
+    continue
+  }
+  set row_site [$row getSite]
+  set step [$row_site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $row_site $x0 $y $orient HORIZONTAL [expr {($keepout_west - $x0) / $step}] $step
+  set east [expr {$x0 + (($keepout_east - $x0 + $step - 1) / $step) * $step}]
+  odb::dbRow_create $block ${name}_east $row_site $east $y $orient HORIZONTAL [expr {($x1 - $east) / $step}] $step
+  set hub_start [expr {$x0 + ((round($hub_x * $dbu) - $x0 + $step - 1) / $step) * $step}]
+  odb::dbRow_create $block ${name}_hub $row_site $hub_start $y $orient HORIZONTAL \
+    [expr {(round(($hub_x + $hub_width) * $dbu) - $hub_start) / $step}] $step
+  incr cut
+}
+puts "floorplan: $cut strip rows cut for [format %.0f $strip_keepout] um either side of the hub"
+
 # Cut rows at the heads and place taps
-# The halo covers each channel whole, so rows remain only in the hub and the north strip.
+# The halo covers each channel between heads whole, so rows remain only in the hub, the north
+# strip and the west channel.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

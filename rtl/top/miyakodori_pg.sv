@@ -160,8 +160,8 @@ module miyakodori_pg
   logic                        mesh_write;
   logic [6:0]                  mesh_write_node;
   logic [31:0]                 mesh_write_data;
-  logic [6:0]                  mesh_read_node;
-  logic                        mesh_read_active;
+  logic [MESH_NODES-1:0]       mesh_read_pending;
+  logic [MESH_NODES-1:0]       mesh_read_active;
   logic [31:0]                 mesh_read_data;
   logic                        commit_pulse;
   logic                        swap_delivered;
@@ -180,36 +180,36 @@ module miyakodori_pg
   logic [HEADS-1:0]            csr_mbist_fail;
 
   pg_csr_hub u_csr_hub (
-    .core_clk         (core_clk),
-    .srst_n           (hub_srst_n),
-    .req_valid        (req_valid),
-    .req_write        (req_write),
-    .req_addr         (req_addr),
-    .req_wdata        (req_wdata),
-    .rsp_valid        (rsp_valid),
-    .rsp_error        (rsp_error),
-    .rsp_rdata        (rsp_rdata),
-    .mesh_write       (mesh_write),
-    .mesh_write_node  (mesh_write_node),
-    .mesh_write_data  (mesh_write_data),
-    .mesh_read_node   (mesh_read_node),
-    .mesh_read_active (mesh_read_active),
-    .mesh_read_data   (mesh_read_data),
-    .commit_pulse     (commit_pulse),
-    .swap_delivered   (swap_delivered),
-    .quad_path_busy   (quad_path_busy),
-    .quad_hold        (quad_hold),
-    .csr_valid        (csr_valid),
-    .csr_write        (csr_write),
-    .csr_addr         (csr_addr),
-    .csr_wdata        (csr_wdata),
-    .csr_mbist_start  (csr_mbist_start),
-    .csr_ack          (csr_ack),
-    .csr_error        (csr_error),
-    .csr_rdata        (csr_rdata),
-    .csr_idle         (csr_idle),
-    .csr_mbist_busy   (csr_mbist_busy),
-    .csr_mbist_fail   (csr_mbist_fail)
+    .core_clk          (core_clk),
+    .srst_n            (hub_srst_n),
+    .req_valid         (req_valid),
+    .req_write         (req_write),
+    .req_addr          (req_addr),
+    .req_wdata         (req_wdata),
+    .rsp_valid         (rsp_valid),
+    .rsp_error         (rsp_error),
+    .rsp_rdata         (rsp_rdata),
+    .mesh_write        (mesh_write),
+    .mesh_write_node   (mesh_write_node),
+    .mesh_write_data   (mesh_write_data),
+    .mesh_read_pending (mesh_read_pending),
+    .mesh_read_active  (mesh_read_active),
+    .mesh_read_data    (mesh_read_data),
+    .commit_pulse      (commit_pulse),
+    .swap_delivered    (swap_delivered),
+    .quad_path_busy    (quad_path_busy),
+    .quad_hold         (quad_hold),
+    .csr_valid         (csr_valid),
+    .csr_write         (csr_write),
+    .csr_addr          (csr_addr),
+    .csr_wdata         (csr_wdata),
+    .csr_mbist_start   (csr_mbist_start),
+    .csr_ack           (csr_ack),
+    .csr_error         (csr_error),
+    .csr_rdata         (csr_rdata),
+    .csr_idle          (csr_idle),
+    .csr_mbist_busy    (csr_mbist_busy),
+    .csr_mbist_fail    (csr_mbist_fail)
   );
 
   // Quad path: input, mesh, warp, broadcast
@@ -259,22 +259,22 @@ module miyakodori_pg
   assign mesh_swap = advance & launch_valid & launch_mark;
 
   pg_mesh_store u_mesh_store (
-    .core_clk    (core_clk),
-    .srst_n      (hub_srst_n),
-    .scan_en     (scan_en),
-    .write       (mesh_write),
-    .write_node  (mesh_write_node),
-    .write_data  (mesh_write_data),
-    .swap        (mesh_swap),
-    .cell_x      (cell_x),
-    .cell_y      (cell_y),
-    .node00      (node00),
-    .node10      (node10),
-    .node01      (node01),
-    .node11      (node11),
-    .read_node   (mesh_read_node),
-    .read_active (mesh_read_active),
-    .read_data   (mesh_read_data)
+    .core_clk     (core_clk),
+    .srst_n       (hub_srst_n),
+    .scan_en      (scan_en),
+    .write        (mesh_write),
+    .write_node   (mesh_write_node),
+    .write_data   (mesh_write_data),
+    .swap         (mesh_swap),
+    .cell_x       (cell_x),
+    .cell_y       (cell_y),
+    .node00       (node00),
+    .node10       (node10),
+    .node01       (node01),
+    .node11       (node11),
+    .read_pending (mesh_read_pending),
+    .read_active  (mesh_read_active),
+    .read_data    (mesh_read_data)
   );
 
   pg_warp u_warp (

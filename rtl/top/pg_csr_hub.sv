@@ -19,8 +19,8 @@ module pg_csr_hub
   output logic                        mesh_write,
   output logic [6:0]                  mesh_write_node,
   output logic [31:0]                 mesh_write_data,
-  output logic [6:0]                  mesh_read_node,
-  output logic                        mesh_read_active,
+  output logic [MESH_NODES-1:0]       mesh_read_pending,
+  output logic [MESH_NODES-1:0]       mesh_read_active,
   input  logic [31:0]                 mesh_read_data,
 
   // Swap and quad path
@@ -90,6 +90,18 @@ module pg_csr_hub
   logic        current_write;
   logic [15:0] current_addr;
   logic [31:0] current_wdata;
+  logic [31:0] mesh_word;
+
+  // Read the mesh a cycle early, as the access is taken, so that the wide select has a cycle of
+  // its own and the answer takes only the registered word. The selects, one a word, are decoded
+  // from the first link stage. Only these accesses write the pending copy, one at a time, so the
+  // word is the one a cycle later, and a read of the active copy may fall on either side of a swap.
+  always_ff @(posedge core_clk) begin
+    for (int n = 0; n < MESH_NODES; n++) begin
+      mesh_read_pending[n] <= (link_addr[0][15:9] == 7'b0000_010) && (link_addr[0][8:2] == 7'(n));
+      mesh_read_active[n] <= (link_addr[0][15:9] == 7'b0000_011) && (link_addr[0][8:2] == 7'(n));
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (state == IDLE && link_valid[LINK_STAGES-1]) begin
@@ -97,6 +109,10 @@ module pg_csr_hub
       current_addr <= link_addr[LINK_STAGES-1];
       current_wdata <= link_wdata[LINK_STAGES-1];
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mesh_word <= mesh_read_data;
   end
 
   // Decode
@@ -186,11 +202,11 @@ module pg_csr_hub
         endcase
       end else if (pending_page && node_valid) begin
         answer_error = current_write & swap_armed;
-        answer_rdata = mesh_read_data;
+        answer_rdata = mesh_word;
         mesh_write = current_write & ~swap_armed;
       end else if (active_page && node_valid) begin
         answer_error = current_write;
-        answer_rdata = mesh_read_data;
+        answer_rdata = mesh_word;
       end else if (head_page || (broadcast_page && current_write)) begin
         if (!(current_write && window_offset && swap_armed)) begin
           answer_now = 1'b0;
@@ -205,8 +221,6 @@ module pg_csr_hub
 
   assign mesh_write_node = node;
   assign mesh_write_data = current_wdata;
-  assign mesh_read_node = node;
-  assign mesh_read_active = active_page;
 
   // Collect the heads' answers
   logic [HEADS-1:0] expected;

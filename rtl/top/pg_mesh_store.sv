@@ -23,9 +23,9 @@ module pg_mesh_store
   output logic [31:0]          node01,
   output logic [31:0]          node11,
 
-  // Read back for the hub
-  input  logic [6:0]           read_node,
-  input  logic                 read_active,
+  // Read back for the hub, one select a word
+  input  logic [MESH_NODES-1:0] read_pending,
+  input  logic [MESH_NODES-1:0] read_active,
   output logic [31:0]          read_data
 );
 
@@ -96,9 +96,7 @@ module pg_mesh_store
   always_comb begin
     read_data = '0;
     for (int n = 0; n < MESH_NODES; n++) begin
-      if (read_node == 7'(n)) begin
-        read_data = read_active ? active[n] : pending[n];
-      end
+      read_data = read_data | (pending[n] & {32{read_pending[n]}}) | (active[n] & {32{read_active[n]}});
     end
   end
 

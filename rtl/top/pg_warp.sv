@@ -33,12 +33,17 @@ module pg_warp
   output logic              busy
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
   localparam int FRACTION_W = 18;
   localparam int DIGITS = 9;
   localparam int H_SUM_W = 34;
   localparam int V_SUM_W = 43;
+  localparam int H_W = 20;
   localparam logic [FRACTION_W-1:0] ONE = 18'h20000;
+
+  // Rounding points along x and y, below which the bits only carry into the result
+  localparam int H_ROUND = 13;
+  localparam int V_ROUND = 21;
 
   // Radix-4 digits of a fraction, each {negative, double, single}
   // A fraction is at most one (2^17), so the top digit takes only 0, 1 or 2 and nine digits do.
@@ -59,6 +64,15 @@ module pg_warp
     recode[3*DIGITS-3] = fraction[16] ^ fraction[15];
     recode[3*DIGITS-2] = (fraction[16] & fraction[15]) | fraction[17];
     recode[3*DIGITS-1] = 1'b0;
+  endfunction
+
+  // Add three words into a sum and a carry word
+  function automatic logic [2*V_SUM_W-1:0] compress(input logic [V_SUM_W-1:0] a,
+                                                    input logic [V_SUM_W-1:0] b,
+                                                    input logic [V_SUM_W-1:0] c);
+    logic [V_SUM_W-1:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    compress = {majority << 1, a ^ b ^ c};
   endfunction
 
   logic [STAGES-1:0] valid;
@@ -101,36 +115,53 @@ module pg_warp
   logic [H_SUM_W-1:0]    h_sum4 [4][2][2];
   logic [H_SUM_W-1:0]    h_carry4 [4][2][2];
 
-  // Stage 5: results along x
+  // Stage 5: sums along x in two words above the rounding point, and the carry into it
   logic                  last5;
   logic                  mark5;
   logic [COORD_W-1:0]    x5 [4];
   logic [COORD_W-1:0]    y5 [4];
   logic [FRACTION_W-1:0] fy5 [4];
-  logic signed [19:0]    h5 [4][2][2];
+  logic [H_W-1:0]        h_high5 [4][2][2];
+  logic [H_W-1:0]        h_low5 [4][2][2];
+  logic                  h_round5 [4][2][2];
 
-  // Stage 6: first row and difference along y, index [vertex][component], and the digits of fy
+  // Stage 6: results along x
   logic                  last6;
   logic                  mark6;
   logic [COORD_W-1:0]    x6 [4];
   logic [COORD_W-1:0]    y6 [4];
-  logic [3*DIGITS-1:0]   fy_digits6 [4];
-  logic signed [19:0]    h0_6 [4][2];
-  logic signed [20:0]    dh6 [4][2];
+  logic [FRACTION_W-1:0] fy6 [4];
+  logic signed [H_W-1:0] h6 [4][2][2];
 
-  // Stage 7: products along y in carry-save form
+  // Stage 7: first row and difference along y, index [vertex][component], and the digits of fy
   logic                  last7;
   logic                  mark7;
   logic [COORD_W-1:0]    x7 [4];
   logic [COORD_W-1:0]    y7 [4];
-  logic signed [19:0]    h0_7 [4][2];
-  logic [V_SUM_W-1:0]    v_sum7 [4][2];
-  logic [V_SUM_W-1:0]    v_carry7 [4][2];
+  logic [3*DIGITS-1:0]   fy_digits7 [4];
+  logic signed [H_W-1:0] h0_7 [4][2];
+  logic signed [H_W:0]   dh7 [4][2];
 
-  // Stage 8: warped vertices
+  // Stage 8: products along y in carry-save form
   logic                  last8;
   logic                  mark8;
-  logic [BQ_W-1:0]       warped8;
+  logic [COORD_W-1:0]    x8 [4];
+  logic [COORD_W-1:0]    y8 [4];
+  logic signed [H_W-1:0] h0_8 [4][2];
+  logic [V_SUM_W-1:0]    v_sum8 [4][2];
+  logic [V_SUM_W-1:0]    v_carry8 [4][2];
+
+  // Stage 9: warped vertices in two words above the rounding point, and the carry into it
+  logic                  last9;
+  logic                  mark9;
+  logic [WARP_W-1:0]     v_high9 [4][2];
+  logic [WARP_W-1:0]     v_low9 [4][2];
+  logic                  v_round9 [4][2];
+
+  // Stage 10: warped vertices
+  logic                  last10;
+  logic                  mark10;
+  logic [BQ_W-1:0]       warped10;
 
   // Advance valid bits on the free-running clock, since they drive the gates
   always_ff @(posedge core_clk) begin
@@ -245,16 +276,20 @@ module pg_warp
     h_carry4 <= h_carry;
   end
 
-  // Stage 5: add the node value and round along x
-  logic [H_SUM_W-1:0] horizontal_sum [4][2][2];
+  // Stage 5: add the node value into the products, and find the carry into the rounding point
+  logic [V_SUM_W-1:0] h_word [4][2][2];
+  logic [V_SUM_W-1:0] h_pair [4][2][2];
+  logic [H_ROUND:0]   h_below [4][2][2];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 2; c++) begin
         for (int r = 0; r < 2; r++) begin
-          horizontal_sum[k][c][r] = h_sum4[k][c][r]
-                                    + h_carry4[k][c][r]
-                                    + {base4[c][r][15], base4[c][r], 17'd4096};
+          {h_pair[k][c][r], h_word[k][c][r]} = compress(V_SUM_W'(h_sum4[k][c][r]),
+                                                        V_SUM_W'(h_carry4[k][c][r]),
+                                                        V_SUM_W'({base4[c][r][15], base4[c][r], 17'd4096}));
+          h_below[k][c][r] = (H_ROUND+1)'(h_word[k][c][r][H_ROUND-1:0])
+                             + (H_ROUND+1)'(h_pair[k][c][r][H_ROUND-1:0]);
         end
       end
     end
@@ -269,88 +304,127 @@ module pg_warp
       fy5[k] <= fy4[k];
       for (int c = 0; c < 2; c++) begin
         for (int r = 0; r < 2; r++) begin
-          h5[k][c][r] <= horizontal_sum[k][c][r][32:13];
+          h_high5[k][c][r] <= h_word[k][c][r][H_ROUND +: H_W];
+          h_low5[k][c][r] <= h_pair[k][c][r][H_ROUND +: H_W];
+          h_round5[k][c][r] <= h_below[k][c][r][H_ROUND];
         end
       end
     end
   end
 
-  // Stage 6: difference between the rows, digits of fy
+  // Stage 6: finish the sums along x
   always_ff @(posedge stage_clk[5]) begin
     last6 <= last5;
     mark6 <= mark5;
     for (int k = 0; k < 4; k++) begin
       x6[k] <= x5[k];
       y6[k] <= y5[k];
-      fy_digits6[k] <= recode(fy5[k]);
+      fy6[k] <= fy5[k];
       for (int c = 0; c < 2; c++) begin
-        h0_6[k][c] <= h5[k][c][0];
-        dh6[k][c] <= 21'(h5[k][c][1]) - 21'(h5[k][c][0]);
+        for (int r = 0; r < 2; r++) begin
+          h6[k][c][r] <= h_high5[k][c][r] + h_low5[k][c][r] + H_W'(h_round5[k][c][r]);
+        end
       end
     end
   end
 
-  // Stage 7: multiply along y into carry-save form
+  // Stage 7: difference between the rows, digits of fy
+  always_ff @(posedge stage_clk[6]) begin
+    last7 <= last6;
+    mark7 <= mark6;
+    for (int k = 0; k < 4; k++) begin
+      x7[k] <= x6[k];
+      y7[k] <= y6[k];
+      fy_digits7[k] <= recode(fy6[k]);
+      for (int c = 0; c < 2; c++) begin
+        h0_7[k][c] <= h6[k][c][0];
+        dh7[k][c] <= (H_W+1)'(h6[k][c][1]) - (H_W+1)'(h6[k][c][0]);
+      end
+    end
+  end
+
+  // Stage 8: multiply along y into carry-save form
   logic [V_SUM_W-1:0] v_sum [4][2];
   logic [V_SUM_W-1:0] v_carry [4][2];
 
   for (genvar k = 0; k < 4; k++) begin : g_vertex_y
     for (genvar c = 0; c < 2; c++) begin : g_component
       pg_warp_product #(
-        .DIFFERENCE_W (21),
+        .DIFFERENCE_W (H_W + 1),
         .SUM_W        (V_SUM_W)
       ) u_product (
-        .digits     (fy_digits6[k]),
-        .difference (dh6[k][c]),
+        .digits     (fy_digits7[k]),
+        .difference (dh7[k][c]),
         .sum        (v_sum[k][c]),
         .carry      (v_carry[k][c])
       );
     end
   end
 
-  always_ff @(posedge stage_clk[6]) begin
-    last7 <= last6;
-    mark7 <= mark6;
-    h0_7 <= h0_6;
+  always_ff @(posedge stage_clk[7]) begin
+    last8 <= last7;
+    mark8 <= mark7;
+    h0_8 <= h0_7;
     for (int k = 0; k < 4; k++) begin
-      x7[k] <= x6[k];
-      y7[k] <= y6[k];
+      x8[k] <= x7[k];
+      y8[k] <= y7[k];
     end
-    v_sum7 <= v_sum;
-    v_carry7 <= v_carry;
+    v_sum8 <= v_sum;
+    v_carry8 <= v_carry;
   end
 
-  // Stage 8: add the first row, round along y, and add the vertex, which enters above the rounding point
-  logic [V_SUM_W-1:0] vertical_sum [4][2];
-  logic [COORD_W-1:0] coordinate7 [4][2];
+  // Stage 9: add the first row and the vertex into the products, and find the carry into the rounding point
+  // The vertex enters above the rounding point, which lies at 2^21 in these sums.
+  logic [COORD_W-1:0] coordinate8 [4][2];
+  logic [V_SUM_W-1:0] v_word_1 [4][2];
+  logic [V_SUM_W-1:0] v_pair_1 [4][2];
+  logic [V_SUM_W-1:0] v_word [4][2];
+  logic [V_SUM_W-1:0] v_pair [4][2];
+  logic [V_ROUND:0]   v_below [4][2];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      coordinate7[k][0] = x7[k];
-      coordinate7[k][1] = y7[k];
+      coordinate8[k][0] = x8[k];
+      coordinate8[k][1] = y8[k];
       for (int c = 0; c < 2; c++) begin
-        vertical_sum[k][c] = v_sum7[k][c]
-                             + v_carry7[k][c]
-                             + {{6{h0_7[k][c][19]}}, h0_7[k][c], 17'd0}
-                             + {2'b00, coordinate7[k][c], 21'd1048576};
+        {v_pair_1[k][c], v_word_1[k][c]} = compress(v_sum8[k][c],
+                                                    v_carry8[k][c],
+                                                    {{6{h0_8[k][c][H_W-1]}}, h0_8[k][c], 17'd0});
+        {v_pair[k][c], v_word[k][c]} = compress(v_word_1[k][c],
+                                                v_pair_1[k][c],
+                                                {2'b00, coordinate8[k][c], 21'd1048576});
+        v_below[k][c] = (V_ROUND+1)'(v_word[k][c][V_ROUND-1:0]) + (V_ROUND+1)'(v_pair[k][c][V_ROUND-1:0]);
       end
     end
   end
 
-  always_ff @(posedge stage_clk[7]) begin
-    last8 <= last7;
-    mark8 <= mark7;
+  always_ff @(posedge stage_clk[8]) begin
+    last9 <= last8;
+    mark9 <= mark8;
     for (int k = 0; k < 4; k++) begin
       for (int c = 0; c < 2; c++) begin
-        warped8[2*WARP_W*k+WARP_W*c +: WARP_W] <= vertical_sum[k][c][V_SUM_W-1:21];
+        v_high9[k][c] <= v_word[k][c][V_ROUND +: WARP_W];
+        v_low9[k][c] <= v_pair[k][c][V_ROUND +: WARP_W];
+        v_round9[k][c] <= v_below[k][c][V_ROUND];
+      end
+    end
+  end
+
+  // Stage 10: finish the warped vertices
+  always_ff @(posedge stage_clk[9]) begin
+    last10 <= last9;
+    mark10 <= mark9;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        warped10[2*WARP_W*k+WARP_W*c +: WARP_W] <= v_high9[k][c] + v_low9[k][c] + WARP_W'(v_round9[k][c]);
       end
     end
   end
 
   assign out_valid = valid[STAGES-1];
-  assign out_data = warped8;
-  assign out_last = last8;
-  assign out_swap = mark8;
+  assign out_data = warped10;
+  assign out_last = last10;
+  assign out_swap = mark10;
 
   assign busy = |valid;
 
