@@ -109,32 +109,16 @@ puts "floorplan: $cut strip rows cut for [format %.0f $strip_keepout] um either 
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place each head's stream below it, the quads below the hub and the rest on the west edge
-proc ports_matching {patterns} {
-  set ports {}
-  foreach pattern $patterns {
-    set names {}
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
-    foreach name [lsort -dictionary $names] {
-      if {[lsearch -exact $ports $name] < 0} {
-        lappend ports $name
-      }
-    }
-  }
-  return $ports
-}
+# Place the pins in the hub's order: each head's stream below it, the quads below the hub and the
+# rest on the west edge
+source [file join [file dirname [info script]] pin_order.tcl]
 for {set index 0} {$index < $head_count} {incr index} {
-  set stream [list "frame_valid\[$index\]" "frame_ready\[$index\]" "frame_last\[$index\]"]
-  for {set bit [expr {32 * $index}]} {$bit < 32 * ($index + 1)} {incr bit} {
-    lappend stream "frame_data\[$bit\]"
-  }
+  set stream [lindex $frame_streams $index]
   set x0 [dict get $head_x $index]
-  set_io_pin_constraint -pin_names $stream -region bottom:$x0-[expr {$x0 + $head_width}]
+  set_io_pin_constraint -pin_names $stream -region bottom:$x0-[expr {$x0 + $head_width}] -group -order
 }
-set_io_pin_constraint -pin_names [ports_matching quad_*] -region bottom:$hub_x-[expr {$hub_x + $hub_width}]
-set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:* -group -order
+set_io_pin_constraint -pin_names $quad_stream -region bottom:$hub_x-[expr {$hub_x + $hub_width}] -group -order
+set_io_pin_constraint -pin_names $west_pin_order -region left:* -group -order
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 \
   -min_distance $pin_spacing -min_distance_in_tracks
 

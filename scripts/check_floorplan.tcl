@@ -244,6 +244,36 @@ foreach {first second} $ordered_pins {
 }
 judge [expr {[llength $disorder] == 0}] "pins in bus order [join [lrange $disorder 0 4] {, }]"
 
+# Check the top's edges against the hub's pin order
+if {[$block findBTerm quad_valid] ne "NULL"} {
+  source [file join [file dirname [info script]] .. flow pin_order.tcl]
+  foreach {edge order} [list south $south_pin_order west $west_pin_order] {
+    set positions {}
+    foreach name $order {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend positions missing
+        continue
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend positions [expr {$edge eq "south" ? [$box xMin] : [$box yMin]}]
+    }
+    set rising 1
+    for {set index 1} {$index < [llength $positions]} {incr index} {
+      set here [lindex $positions $index]
+      set before [lindex $positions [expr {$index - 1}]]
+      if {$here eq "missing" || $before eq "missing"} {
+        set rising 0
+        break
+      }
+      if {$here <= $before} {
+        set rising 0
+      }
+    }
+    judge $rising "[llength $order] $edge pins in the hub's order"
+  }
+}
+
 # Routing and supply layers
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 judge [expr {$max_layer eq $top_layer}] "signal routing up to $max_layer, expected $top_layer"
