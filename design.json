@@ -46,6 +46,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist_fault",
+      "+test=mbist_fault +stuck=0",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backpressure",

@@ -43,8 +43,8 @@ fabric reset has ended, as seen at the AHB-Lite port, at the latest 16
   tile buffers are marked empty, queued quads are discarded and frames in
   progress end without their remaining words. ``quad_ready`` and ``frame_valid``
   stay low until the reset has ended. An AHB-Lite access during a core reset
-  (from assertion until three ``fabric_clk`` cycles after the synchronized release
-  is seen) completes with an ERROR response and has no effect.
+  completes with an ERROR response and has no effect. The port serves accesses
+  again at the latest 6 ``fabric_clk`` cycles after the core reset has ended.
 * A fabric reset clears the AHB-Lite slave and both halves of the clock-domain
   bridge, nothing else. Quads and frames keep flowing. An access that was waiting
   for the core when the fabric reset asserted is abandoned: it takes effect at
@@ -482,7 +482,8 @@ A head is idle when its quad queue is empty, it is not rasterizing, no frame is
 in progress or waiting, and its output is empty. A head also clears its fill
 buffer (256 cycles) after every reset, after the self-test and whenever a buffer
 is handed to the rasterizer, and is not idle while it does. So STATUS.IDLE and
-the top's HEAD_IDLE bits rise about 260 cycles after a reset ends, not at once.
+the top's HEAD_IDLE bits keep their reset value 0 for at least 256 cycles after
+a reset ends, and are set within 320 cycles.
 Start the self-test between tiles: a tile that is partly received when the test
 starts is lost, because both buffers are emptied. QUAD_BUSY stays set for 12
 cycles after the last quad has reached the heads, so that their idle flags have

@@ -10,6 +10,27 @@ package pg_model_pkg;
   localparam int CELL = 1 << 17;
   localparam int MESH_NODES = 81;
 
+  // Reset timing at the ports, in cycles of the named clock
+  localparam int CORE_RESET_REACH = 6;
+  localparam int CORE_RESET_END = 8;
+  localparam int FABRIC_SLAVE_END = 3;
+  localparam int FABRIC_RESET_END = 16;
+  localparam int SYNC_STAGES = 2;
+
+  // A head clears its fill buffer after a reset or a self-test and is not idle meanwhile. IDLE
+  // rises about 260 cycles after the reset ends, so the bench reads it as set from 320 cycles on.
+  localparam int FILL_CLEAR_CYCLES = 256;
+  localparam int IDLE_RISE_CYCLES = 320;
+
+  // March C- touches every word ten times: w0, r0 w1, r1 w0, r0 w1, r1 w0, r0
+  localparam int MARCH_ACCESSES = 10 * 256;
+
+  // Status after reset, and of idle heads
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0000;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_FF00;
+  localparam logic [31:0] HEAD_STATUS_RESET = 32'h0;
+  localparam logic [31:0] HEAD_STATUS_IDLE = 32'h1;
+
   // Register map
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;

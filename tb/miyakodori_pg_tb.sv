@@ -35,8 +35,9 @@ module miyakodori_pg_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
-  // The only slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // The bus's ready follows this slave, unless another slave holds the bus in a wait state
+  bit other_slave_wait = 1'b0;
+  assign ahb_hready = ahb_hreadyout && !other_slave_wait;
 
   miyakodori_pg dut (
     .core_clk      (core_clk),
@@ -92,6 +93,7 @@ module miyakodori_pg_tb;
   int ready_percent [HEADS];
   int words_received [HEADS];
   int frames_received [HEADS];
+  int frames_at_reset [HEADS];
   int word_in_frame [HEADS];
   longint first_word_cycle [HEADS];
   longint last_word_cycle [HEADS];
@@ -103,20 +105,20 @@ module miyakodori_pg_tb;
   logic [32:0] held_word [HEADS];
 
   // Reset and self-test windows
-  bit core_in_reset;
   longint core_assert_cycle;
   longint core_release_cycle;
+  longint fabric_release_cycle;
   bit mbist_watch;
   longint mbist_first_active;
+  longint mbist_started;
   int dropped_in_reset;
 
-  // Stuck bit for the self-test fault run
-  localparam int FAULT_HEAD = 5;
+  // Stuck bit for the self-test fault run, in the same macro of every head
   localparam int FAULT_BANK = 11;
   localparam int FAULT_HALF = 1;
   localparam int FAULT_ADDRESS = 8'hA7;
   localparam int FAULT_BIT = 19;
-  localparam bit FAULT_VALUE = 1'b1;
+  bit fault_value;
 
   // Checks
 
@@ -126,6 +128,23 @@ module miyakodori_pg_tb;
 
   function automatic void check_value(string what, logic [31:0] got, logic [31:0] want);
     if (got !== want) fail($sformatf("%s read 0x%08h, expected 0x%08h", what, got, want));
+  endfunction
+
+  // Core reset windows, in the cycle numbers that the edge processes read
+  //
+  // Edge numbers count from the first edge after a change of core_rst_n. Outputs are undefined
+  // from the assertion until the reset has reached them, and then hold their reset values until
+  // the edge at which the reset ends, CORE_RESET_END cycles after core_rst_n rises.
+  function automatic bit core_reset_window(longint cycle);
+    return cycle >= core_assert_cycle && cycle <= core_release_cycle + CORE_RESET_END;
+  endfunction
+
+  function automatic bit core_outputs_reset(longint cycle);
+    return cycle >= core_assert_cycle + CORE_RESET_REACH && cycle <= core_release_cycle + CORE_RESET_END;
+  endfunction
+
+  function automatic longint core_reset_end();
+    return core_release_cycle + CORE_RESET_END;
   endfunction
 
   // Clocks and watchdog
@@ -161,8 +180,8 @@ module miyakodori_pg_tb;
   // Quads taken at the port
 
   function automatic void accept_quad(quad_t quad);
-    if (core_in_reset) begin
-      if (core_cycle > core_assert_cycle + 3) fail($sformatf("quad accepted during core reset (asserted at cycle %0d)", core_assert_cycle));
+    if (core_reset_window(core_cycle)) begin
+      if (core_outputs_reset(core_cycle)) fail($sformatf("quad accepted during core reset (asserted at cycle %0d)", core_assert_cycle));
       dropped_in_reset++;
       return;
     end
@@ -199,8 +218,8 @@ module miyakodori_pg_tb;
 
   function automatic void take_word(int head, logic [31:0] data, logic last);
     frame_word_t want;
-    if (core_in_reset) begin
-      if (core_cycle > core_assert_cycle + 3) fail($sformatf("head %0d frame word during core reset", head));
+    if (core_reset_window(core_cycle)) begin
+      if (core_outputs_reset(core_cycle)) fail($sformatf("head %0d frame word during core reset", head));
       return;
     end
     if (model.expected[head].size() == 0) begin
@@ -229,7 +248,7 @@ module miyakodori_pg_tb;
 
   always @(posedge core_clk) begin
     for (int h = 0; h < HEADS; h++) begin
-      if (held_valid[h] && !core_in_reset) begin
+      if (held_valid[h] && !core_reset_window(core_cycle)) begin
         if (frame_valid[h] !== 1'b1) fail($sformatf("head %0d dropped frame_valid before the transfer", h));
         else if ({frame_last[h], frame_data[32 * h +: 32]} !== held_word[h]) fail($sformatf("head %0d changed a held frame word", h));
       end
@@ -241,7 +260,7 @@ module miyakodori_pg_tb;
 
   // Quiet outputs in reset and during the self-test
   always @(posedge core_clk) begin
-    if (core_in_reset && core_cycle > core_assert_cycle + 3 && core_cycle <= core_release_cycle + 3) begin
+    if (core_outputs_reset(core_cycle)) begin
       if (quad_ready !== 1'b0) fail($sformatf("quad_ready %b during core reset (asserted at cycle %0d)", quad_ready, core_assert_cycle));
       if (frame_valid !== 8'h00) fail($sformatf("frame_valid %b during core reset (asserted at cycle %0d)", frame_valid, core_assert_cycle));
     end
@@ -260,6 +279,7 @@ module miyakodori_pg_tb;
   logic [2:0] request_size;
   logic [31:0] response_data;
   bit response_error;
+  bit error_started;
 
   // Drives right after the fabric_clk edge at which the request was posted
   always begin
@@ -274,7 +294,16 @@ module miyakodori_pg_tb;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
     ahb_hwdata <= request_write ? request_data : 32'h0;
-    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+
+    // Data phase, where ERROR takes two cycles
+    error_started = 1'b0;
+    forever begin
+      @(posedge fabric_clk);
+      if (error_started && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)) fail($sformatf("ERROR response at 0x%04h not completed in its second cycle", request_address));
+      if (ahb_hreadyout === 1'b1) break;
+      error_started = ahb_hresp === 1'b1;
+    end
+    if (ahb_hresp === 1'b1 && !error_started) fail($sformatf("ERROR response at 0x%04h in one cycle", request_address));
     response_data = ahb_hrdata;
     response_error = ahb_hresp === 1'b1;
     if (ahb_hresp === 1'bx) fail($sformatf("hresp unknown at 0x%04h", request_address));
@@ -451,37 +480,72 @@ module miyakodori_pg_tb;
 
   // Reset sequences
 
+  // Returns right after the fabric_clk edge that ends the core reset at the AHB-Lite port
+  //
+  // The fabric half sees the end of the core reset through a two-stage synchronizer and
+  // leaves reset three fabric cycles later, so an access may start at the next edge.
+  task automatic wait_core_reset_at_port();
+    while (core_cycle < core_reset_end()) @(posedge core_clk);
+    repeat (SYNC_STAGES + FABRIC_SLAVE_END) @(posedge fabric_clk);
+  endtask
+
+  // Returns right after the fabric_clk edge by which the fabric reset has ended at the port
+  task automatic wait_fabric_reset_at_port();
+    while (fabric_cycle < fabric_release_cycle + FABRIC_RESET_END - 1) @(posedge fabric_clk);
+  endtask
+
+  // Release just after an edge; the release cycle is the number of the first edge that sees it
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+  endtask
+
+  task automatic release_fabric_reset();
+    @(posedge fabric_clk);
+    #0.05;
+    fabric_rst_n = 1'b1;
+    fabric_release_cycle = fabric_cycle;
+  endtask
+
+  // Both resets, released one after the other; returns in the first cycle in which both have ended
   task automatic power_on_reset();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    core_in_reset = 1'b1;
     core_assert_cycle = 0;
     core_release_cycle = 64'h7FFF_FFFF;
+    fabric_release_cycle = 64'h7FFF_FFFF;
     repeat (8) @(posedge fabric_clk);
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    core_release_cycle = core_cycle;
-    @(posedge fabric_clk);
-    fabric_rst_n <= 1'b1;
-    repeat (4) @(posedge core_clk);
-    core_in_reset = 1'b0;
-    repeat (8) @(posedge fabric_clk);
+    release_core_reset();
+    release_fabric_reset();
+    fork
+      wait_core_reset_at_port();
+      wait_fabric_reset_at_port();
+    join
   endtask
 
-  // Asserts the core reset between edges and releases it on an edge
+  // Asserts the core reset between edges and releases it on an edge; returns at the edge that ends it
   task automatic core_reset_pulse(int cycles_low);
     @(posedge core_clk);
     #(core_period * 0.3);
     core_rst_n = 1'b0;
-    core_in_reset = 1'b1;
     core_assert_cycle = core_cycle;
     core_release_cycle = 64'h7FFF_FFFF;
     reset_state();
-    repeat (cycles_low) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    core_release_cycle = core_cycle;
-    repeat (3) @(posedge core_clk);
-    core_in_reset = 1'b0;
+    repeat (cycles_low - 1) @(posedge core_clk);
+    release_core_reset();
+    while (core_cycle < core_reset_end()) @(posedge core_clk);
+  endtask
+
+  // Asserts the fabric reset between edges and releases it on an edge
+  task automatic fabric_reset_pulse(int cycles_low);
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    fabric_release_cycle = 64'h7FFF_FFFF;
+    repeat (cycles_low - 1) @(posedge fabric_clk);
+    release_fabric_reset();
   endtask
 
   // Test settings
@@ -547,22 +611,67 @@ module miyakodori_pg_tb;
     return low + int'($urandom_range(high - low));
   endfunction
 
-  task automatic check_reset_values();
-    $display("Checking reset values and access errors");
-    read_check(REG_STATUS, 32'h0000_FF00);
-    read_check(REG_ID, 32'h4D50_0100, 32'hFFFF_FF00);
-    for (int h = 0; h < HEADS; h += 7) begin
-      read_check(head_register(h, CTRL), 32'h1);
-      read_check(head_register(h, HEAD_STATUS), 32'h1);
-      read_check(head_register(h, FRAME_SIZE), 32'h0438_0780);
-      read_check(head_register(h, MIRROR_STEP), 32'h0000_001F);
-      read_check(head_register(h, ROW_STEP), 32'h0020_0000);
-      read_check(head_register(h, THRESHOLD), 32'h80);
-      read_check(head_register(h, WINDOW_X), 32'h0);
-      read_check(head_register(h, LATENCY), 32'h0);
-      read_check(head_register(h, FRAME_COUNT), 32'h0);
-      read_check(head_register(h, MBIST_FAIL_COUNT), 32'h0);
+  // A status read that completes while the heads still clear their fill buffers sees the reset value
+  function automatic void check_status_after_reset(string what, logic [31:0] data, logic [31:0] reset_value, logic [31:0] idle_value);
+    if (core_cycle <= core_reset_end() + FILL_CLEAR_CYCLES) begin
+      if (data !== reset_value) fail($sformatf("%s read 0x%08h %0d cycles after the core reset, expected the reset value 0x%08h",
+                                               what, data, core_cycle - core_reset_end(), reset_value));
+    end else if (data !== reset_value && data !== idle_value) begin
+      fail($sformatf("%s read 0x%08h after the core reset, expected 0x%08h or 0x%08h", what, data, reset_value, idle_value));
     end
+  endfunction
+
+  // Heads come back idle once their fill buffers are clear
+  task automatic check_idle_after_reset();
+    while (core_cycle < core_reset_end() + IDLE_RISE_CYCLES) @(posedge fabric_clk);
+    read_check(REG_STATUS, STATUS_IDLE);
+    for (int h = 0; h < HEADS; h += 3) read_check(head_register(h, HEAD_STATUS), HEAD_STATUS_IDLE);
+  endtask
+
+  // Head registers other than STATUS, with their reset values, and the fields of the writable ones
+  localparam logic [15:0] HEAD_OFFSETS [16] = '{CTRL, WINDOW_X, WINDOW_Y, WINDOW_X_ACTIVE, WINDOW_Y_ACTIVE, FRAME_SIZE, ORIGIN_X, ORIGIN_Y,
+                                                 MIRROR_STEP, ROW_STEP, THRESHOLD, LATENCY, FRAME_COUNT, MBIST_FAIL_WHERE, MBIST_FAIL_DATA, MBIST_FAIL_COUNT};
+  localparam logic [31:0] HEAD_RESETS [16] = '{32'h1, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0438_0780, 32'h0, 32'h0,
+                                                32'h0000_001F, 32'h0020_0000, 32'h80, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+  localparam logic [31:0] HEAD_FIELDS [11] = '{32'h1, 32'h000F_FFFF, 32'h000F_FFFF, 32'h0, 32'h0, 32'h07FF_07FF, 32'h000F_FFFF, 32'h000F_FFFF,
+                                               32'h0000_3FFF, 32'hFFFF_FFFF, 32'hFF};
+
+  // Every field of every head's writable registers takes ones and zeros, then the reset values return
+  task automatic check_head_fields();
+    $display("Writable head fields, ones and zeros");
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int index = 0; index < 11; index++) begin
+        if (HEAD_FIELDS[index] != 0) write_ok(HEAD_ALL + HEAD_OFFSETS[index], pattern == 0 ? 32'hFFFF_FFFF : 32'h0);
+      end
+      for (int h = 0; h < HEADS; h++) begin
+        for (int index = 0; index < 11; index++) begin
+          if (HEAD_FIELDS[index] != 0) read_check(head_register(h, HEAD_OFFSETS[index]), pattern == 0 ? HEAD_FIELDS[index] : 32'h0);
+        end
+      end
+    end
+    for (int index = 0; index < 11; index++) begin
+      if (HEAD_FIELDS[index] != 0) write_ok(HEAD_ALL + HEAD_OFFSETS[index], HEAD_RESETS[index]);
+    end
+  endtask
+
+  // Call in the first fabric cycle after both resets end
+  task automatic check_reset_values();
+    logic [31:0] data;
+    bit error;
+    $display("Checking reset values and access errors");
+    ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, data, error);
+    if (error) fail("first read after the resets got ERROR");
+    check_status_after_reset("STATUS", data, STATUS_RESET, STATUS_IDLE);
+    read_ok(head_register(0, HEAD_STATUS), data);
+    check_status_after_reset("head 0 STATUS", data, HEAD_STATUS_RESET, HEAD_STATUS_IDLE);
+    read_ok(head_register(7, HEAD_STATUS), data);
+    check_status_after_reset("head 7 STATUS", data, HEAD_STATUS_RESET, HEAD_STATUS_IDLE);
+    $display("  status read %0d cycles after the core reset ended", core_cycle - core_reset_end());
+    read_check(REG_ID, 32'h4D50_0100, 32'hFFFF_FF00);
+    for (int h = 0; h < HEADS; h++) begin
+      for (int index = 0; index < 16; index++) read_check(head_register(h, HEAD_OFFSETS[index]), HEAD_RESETS[index]);
+    end
+    check_head_fields();
     read_check(REG_MESH_PENDING + 16'd320, 32'h0);
     read_check(REG_MESH_ACTIVE, 32'h0);
     write_error(REG_ID, 32'h1234_5678);
@@ -600,6 +709,59 @@ module miyakodori_pg_tb;
     read_check(head_register(4, WINDOW_Y), 32'h000F_FFFF);
     write_ok(head_register(4, WINDOW_Y), 32'h0);
     write_ok(HEAD_ALL + 16'(THRESHOLD), 32'h80);
+    check_bus_qualifiers();
+    check_idle_after_reset();
+  endtask
+
+  // Drives an address phase just after a fabric_clk edge, by hand
+  task automatic drive_address(bit select, logic [15:0] address, logic [1:0] transfer, bit write);
+    #0.1;
+    ahb_hsel = select;
+    ahb_haddr = address;
+    ahb_htrans = transfer;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+  endtask
+
+  // A transfer for another slave, and one presented while another slave holds the bus in wait states
+  task automatic check_bus_qualifiers();
+    logic [15:0] address;
+    address = head_register(3, ORIGIN_X);
+    $display("Transfers for another slave and during its wait states");
+
+    // Write for another slave, at an address that this slave maps
+    @(posedge fabric_clk);
+    drive_address(1'b0, address, 2'b10, 1'b1);
+    @(posedge fabric_clk);
+    drive_address(1'b0, address, 2'b00, 1'b0);
+    ahb_hwdata = 32'h0001_2345;
+    repeat (2) begin
+      @(posedge fabric_clk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("the slave answered a transfer for another slave");
+    end
+    read_check(address, 32'h0);
+
+    // Own write held in the address phase by another slave's wait states, with that slave's data on the bus
+    @(posedge fabric_clk);
+    other_slave_wait = 1'b1;
+    drive_address(1'b1, address, 2'b10, 1'b1);
+    ahb_hwdata = 32'h000A_BCDE;
+    repeat (3) begin
+      @(posedge fabric_clk);
+      if (ahb_hreadyout !== 1'b1) fail("the slave took an address phase while hready was low");
+    end
+    #0.1;
+    other_slave_wait = 1'b0;
+    @(posedge fabric_clk);
+    drive_address(1'b0, address, 2'b00, 1'b0);
+    ahb_hwdata = 32'h0003_0303;
+    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+    if (ahb_hresp !== 1'b0) fail("the write held by another slave's wait states got ERROR");
+    #0.1;
+    ahb_hwdata = 32'h0;
+    model.note_write(address, 32'h0003_0303);
+    read_check(address, 32'h0003_0303);
+    write_ok(address, 32'h0);
   endtask
 
   task automatic read_figures();
@@ -661,16 +823,22 @@ module miyakodori_pg_tb;
   endtask
 
   // Polls until the self-test ends; the ports must stay quiet up to the last poll that saw it busy
+  //
+  // The test began before its start write completed, so a poll that ends well short of its
+  // 2,560 accesses a macro after that must still see it busy.
   task automatic wait_mbist(output logic [31:0] status);
     longint start;
     longint poll_start;
     longint last_busy;
-    start = core_cycle;
+    start = mbist_started;
     last_busy = -1;
     forever begin
       poll_start = core_cycle;
       read_ok(REG_STATUS, status);
-      if (!status[1]) break;
+      if (!status[1]) begin
+        if (core_cycle < start + MARCH_ACCESSES - 100) fail($sformatf("self-test over after %0d cycles, short of its %0d accesses a macro", core_cycle - start, MARCH_ACCESSES));
+        break;
+      end
       last_busy = poll_start;
       if (core_cycle - start > 60000) begin
         fail("self-test did not finish");
@@ -684,7 +852,9 @@ module miyakodori_pg_tb;
     $display("  self-test ended within %0d cycles of its start", core_cycle - start);
   endtask
 
+  // Call when the start write has completed
   task automatic start_mbist_watch();
+    mbist_started = core_cycle;
     mbist_first_active = -1;
     mbist_watch = 1'b1;
   endtask
@@ -705,11 +875,13 @@ module miyakodori_pg_tb;
     if (status[2]) fail("STATUS.MBIST_FAIL set on a clean run");
     total = 0;
     for (int h = 0; h < HEADS; h++) begin
-      read_check(head_register(h, HEAD_STATUS), 32'h5, 32'h0000_007F);
+      read_check(head_register(h, HEAD_STATUS), 32'h4, 32'h0000_000E);
       read_ok(head_register(h, MBIST_FAIL_COUNT), data);
       total += int'(data[15:0]);
     end
     $display("FIGURE mbist_miscompares %0d", total);
+    wait_heads_idle();
+    for (int h = 0; h < HEADS; h += 2) read_check(head_register(h, HEAD_STATUS), 32'h5, 32'h0000_007F);
     $display("Traffic after the self-test");
     setup_traffic(128, 32, 64);
     for (int t = 0; t < 2; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 4, 10, 2, 2, 110, 30);
@@ -720,24 +892,20 @@ module miyakodori_pg_tb;
   task automatic test_mbist_fault();
     logic [31:0] status;
     logic [31:0] want_data;
-    $display("Self-test with bit %0d of word 0x%02h stuck at %0d in %s%s", FAULT_BIT, FAULT_ADDRESS, FAULT_VALUE,
-             sram_fault_pkg::fault_head, sram_fault_pkg::fault_macro);
-    want_data = FAULT_VALUE ? (32'h1 << FAULT_BIT) : ~(32'h1 << FAULT_BIT);
+    $display("Self-test with bit %0d of word 0x%02h stuck at %0d in %s of every head", FAULT_BIT, FAULT_ADDRESS, fault_value,
+             sram_fault_pkg::fault_macro);
+    want_data = fault_value ? (32'h1 << FAULT_BIT) : ~(32'h1 << FAULT_BIT);
     wait_heads_idle();
     run_mbist(status);
     if (!status[2]) fail("STATUS.MBIST_FAIL clear with a stuck bit");
     for (int h = 0; h < HEADS; h++) begin
-      if (h == FAULT_HEAD) begin
-        read_check(head_register(h, HEAD_STATUS), 32'hD, 32'h0000_007F);
-        read_check(head_register(h, MBIST_FAIL_WHERE), 32'(2 * FAULT_BANK + FAULT_HALF) | 32'(FAULT_ADDRESS) << 8);
-        read_check(head_register(h, MBIST_FAIL_DATA), want_data);
-        read_check(head_register(h, MBIST_FAIL_COUNT), 32'(march_failures(FAULT_VALUE)));
-      end else begin
-        read_check(head_register(h, HEAD_STATUS), 32'h5, 32'h0000_007F);
-        read_check(head_register(h, MBIST_FAIL_COUNT), 32'h0);
-        read_check(head_register(h, MBIST_FAIL_WHERE), 32'h0);
-      end
+      read_check(head_register(h, HEAD_STATUS), 32'hC, 32'h0000_000E);
+      read_check(head_register(h, MBIST_FAIL_WHERE), 32'(2 * FAULT_BANK + FAULT_HALF) | 32'(FAULT_ADDRESS) << 8);
+      read_check(head_register(h, MBIST_FAIL_DATA), want_data);
+      read_check(head_register(h, MBIST_FAIL_COUNT), 32'(march_failures(fault_value)));
     end
+    wait_heads_idle();
+    for (int h = 0; h < HEADS; h += 3) read_check(head_register(h, HEAD_STATUS), 32'hD, 32'h0000_007F);
   endtask
 
   task automatic test_core_reset();
@@ -769,8 +937,7 @@ module miyakodori_pg_tb;
       begin
         @(negedge core_rst_n);
         @(posedge core_rst_n);
-        // First fabric cycle after the release, seen through three synchronizer stages, and three cycles more
-        repeat (6) @(posedge fabric_clk);
+        wait_core_reset_at_port();
         ahb_transfer(1'b1, HEAD_ALL + 16'(FRAME_SIZE), 32'h0020_0080, 3'd2, data, error);
         if (error) begin
           fail("first access after the core reset got ERROR");
@@ -781,9 +948,10 @@ module miyakodori_pg_tb;
     join
     for (int h = 0; h < HEADS; h++) frames_at_reset[h] = frames_received[h];
     accepted_before = quads_accepted;
-    // Release at edge R, reset ended at R + 3, so the held quad is due at R + 4
-    if (last_accept_cycle <= core_release_cycle) fail("the quad held through the core reset was not taken");
-    else if (last_accept_cycle - core_release_cycle > 4) fail($sformatf("the quad held through the core reset was taken %0d cycles after the release, not 4", last_accept_cycle - core_release_cycle));
+    // The reset ends at the edge CORE_RESET_END cycles after the release, and the held quad is due at the next
+    if (last_accept_cycle <= core_reset_end()) fail("the quad held through the core reset was not taken");
+    else if (last_accept_cycle != core_reset_end() + 1) fail($sformatf("the quad held through the core reset was taken %0d cycles after the reset ended, not 1",
+                                                                       last_accept_cycle - core_reset_end()));
     if (dropped_in_reset > 0) $display("  %0d quads taken while the reset took effect", dropped_in_reset);
     read_check(head_register(3, FRAME_SIZE), 32'h0020_0080);
     read_check(REG_STATUS, 32'h0, 32'h0000_0007);
@@ -802,8 +970,6 @@ module miyakodori_pg_tb;
   endtask
 
   // Frame counts restart at a core reset, so count only what came after it
-  int frames_at_reset [HEADS];
-
   task automatic check_frame_counts_after_reset();
     for (int h = 0; h < HEADS; h++) begin
       read_check(head_register(h, FRAME_COUNT), 32'((frames_received[h] - frames_at_reset[h]) & 16'hFFFF));
@@ -824,6 +990,8 @@ module miyakodori_pg_tb;
   task automatic test_fabric_reset();
     logic [31:0] data;
     bit error;
+    int words_before;
+    longint offered;
     $display("Fabric reset in mid-traffic");
     setup_traffic(128, 32, 64);
     for (int t = 0; t < 5; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 5, 10, 2, 2, 110, 30);
@@ -831,6 +999,8 @@ module miyakodori_pg_tb;
     @(posedge fabric_clk);
     #0.7;
     fabric_rst_n = 1'b0;
+    fabric_release_cycle = 64'h7FFF_FFFF;
+    words_before = total_words();
     repeat (3) @(posedge fabric_clk);
 
     // Ignored while in reset
@@ -838,20 +1008,50 @@ module miyakodori_pg_tb;
     if (error) fail("write during the fabric reset got ERROR");
     ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, data, error);
     if (error) fail("read during the fabric reset got ERROR");
-    repeat (4) @(posedge fabric_clk);
-    fabric_rst_n <= 1'b1;
+    repeat (3) @(posedge fabric_clk);
+    release_fabric_reset();
+    if (total_words() == words_before) fail("no frame word during the fabric reset");
+    $display("  %0d frame words during the fabric reset", total_words() - words_before);
 
     // First cycle after the reset ends
-    repeat (3) @(posedge fabric_clk);
+    wait_fabric_reset_at_port();
     ahb_transfer(1'b0, head_register(1, THRESHOLD), 32'h0, 3'd2, data, error);
     if (error) begin
       fail("first access after the fabric reset got ERROR");
       retry_until_okay(head_register(1, THRESHOLD), data);
     end
     check_value("THRESHOLD after the ignored write", data, 32'(model.geometry[1].threshold));
+
     write_ok(head_register(2, CTRL), 32'h1);
     wait_frames();
     report_tiles();
+    check_frame_counts();
+
+    // Quad held back until the first core cycle after the reset ends
+    $display("Write while the bridge leaves a fabric reset, and a quad right after it");
+    hold_quads = 1'b1;
+    source.queue.push_back(source.random_quad(model.window_active_x[4] + 16 * 20, model.window_active_y[4] + 16 * 20, 16 * 8, 16 * 6));
+    source.queue[$].last = 1'b1;
+    fabric_reset_pulse(5);
+    fork
+      begin
+        // Write as soon as the slave is out, while the bridge may still be in reset
+        repeat (FABRIC_SLAVE_END) @(posedge fabric_clk);
+        ahb_transfer(1'b1, head_register(1, THRESHOLD), 32'h44, 3'd2, data, error);
+        if (error) $display("  the write got ERROR");
+        else $display("  the write got OKAY");
+        if (!error) model.note_write(head_register(1, THRESHOLD), 32'h44);
+      end
+      begin
+        wait_fabric_reset_at_port();
+        hold_quads = 1'b0;
+        offered = core_cycle;
+        while (presenting || source.queue.size() > 0) @(posedge core_clk);
+        if (last_accept_cycle != offered + 1) fail($sformatf("the quad offered right after the fabric reset was taken %0d cycles later", last_accept_cycle - offered - 1));
+      end
+    join
+    read_check(head_register(1, THRESHOLD), 32'(model.geometry[1].threshold));
+    wait_frames();
     check_frame_counts();
   endtask
 
@@ -882,26 +1082,24 @@ module miyakodori_pg_tb;
         #0.4;
         if (core) begin
           core_rst_n = 1'b0;
-          core_in_reset = 1'b1;
           core_assert_cycle = core_cycle;
           core_release_cycle = 64'h7FFF_FFFF;
           reset_state();
         end else begin
           fabric_rst_n = 1'b0;
+          fabric_release_cycle = 64'h7FFF_FFFF;
         end
       end
     join
-    repeat (6) @(posedge fabric_clk);
     if (core) begin
-      @(posedge core_clk);
-      core_rst_n <= 1'b1;
-      core_release_cycle = core_cycle;
-      repeat (3) @(posedge core_clk);
-      core_in_reset = 1'b0;
+      repeat (6) @(posedge fabric_clk);
+      release_core_reset();
+      wait_core_reset_at_port();
     end else begin
-      fabric_rst_n <= 1'b1;
+      repeat (5) @(posedge fabric_clk);
+      release_fabric_reset();
+      wait_fabric_reset_at_port();
     end
-    repeat (10) @(posedge fabric_clk);
   endtask
 
   task automatic check_one_mbist();
@@ -928,9 +1126,18 @@ module miyakodori_pg_tb;
   task automatic test_pending_write();
     bit error;
     logic [31:0] status;
+    logic [31:0] data;
     $display("Core reset during a pending MBIST_START");
     write_during_reset(REG_MBIST_START, 1'b1, error);
     if (!error) fail("MBIST_START cut by a core reset got OKAY");
+
+    // The retry comes in the first cycle after the reset, while the heads clear their fill buffers
+    ahb_transfer(1'b1, REG_MBIST_START, 32'h1, 3'd2, data, error);
+    if (!error && core_cycle <= core_reset_end() + FILL_CLEAR_CYCLES) begin
+      fail($sformatf("MBIST_START %0d cycles after the core reset, with the heads not idle, got OKAY", core_cycle - core_reset_end()));
+    end
+    read_ok(REG_STATUS, data);
+    check_status_after_reset("STATUS", data, STATUS_RESET, STATUS_IDLE);
     read_check(REG_STATUS, 32'h0, 32'h0000_0007);
     read_check(head_register(2, HEAD_STATUS), 32'h0, 32'h0000_000E);
     repeat (100) @(posedge fabric_clk);
@@ -1124,7 +1331,8 @@ module miyakodori_pg_tb;
     end
     start = core_cycle;
     while ((source.queue.size() > 0 || presenting) && core_cycle - last_accept_cycle < 200 && core_cycle - start < 20000) @(posedge core_clk);
-    $display("  %0d quads taken, the host %s", quads_accepted, presenting ? "waits at the port" : "is idle");
+    if (presenting) $display("  %0d quads taken, the host waits at the port", quads_accepted);
+    else $display("  %0d quads taken, the host is idle", quads_accepted);
     random_mesh(300, mesh_x, mesh_y);
     write_mesh(mesh_x, mesh_y);
     swath_windows(model.window_pending_x[0] - 16 * 35, model.window_pending_y[0] + 16 * 10, window_x, window_y);
@@ -1143,7 +1351,7 @@ module miyakodori_pg_tb;
     $display("Commit after a core reset, before the first quad");
     core_reset_pulse(6);
     for (int h = 0; h < HEADS; h++) frames_at_reset[h] = frames_received[h];
-    repeat (12) @(posedge fabric_clk);
+    wait_core_reset_at_port();
     random_mesh(400, mesh_x, mesh_y);
     write_mesh(mesh_x, mesh_y);
     swath_windows(3 * CELL + 16 * 500, 5 * CELL + 16 * 300, window_x, window_y);
@@ -1156,6 +1364,21 @@ module miyakodori_pg_tb;
     wait_swap_done();
     report_tiles();
     check_frame_counts_after_reset();
+
+    // New pending copies with no commit must leave the next tiles on the active ones
+    $display("Pending mesh and windows written without a commit");
+    random_mesh(300, mesh_x, mesh_y);
+    write_mesh(mesh_x, mesh_y);
+    swath_windows(model.window_active_x[0] + 16 * 64, model.window_active_y[0] + 16 * 32, window_x, window_y);
+    write_windows(window_x, window_y);
+    for (int t = 0; t < 2; t++) source.queue_tile(model.window_active_x, model.window_active_y, 3, 8, 2, 2, 50, 25);
+    wait_frames();
+    read_check(REG_STATUS, 32'h0, 32'h0000_0001);
+    for (int n = 0; n < MESH_NODES; n += 16) begin
+      read_check(REG_MESH_ACTIVE + 16'(4 * n), {model.mesh_active_y[n][15:0], model.mesh_active_x[n][15:0]});
+    end
+    read_check(head_register(6, WINDOW_X_ACTIVE), 32'(model.window_active_x[6]));
+    report_tiles();
   endtask
 
   task automatic test_tile_edges();
@@ -1290,12 +1513,13 @@ module miyakodori_pg_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    if (!$value$plusargs("stuck=%d", fault_value)) fault_value = 1'b1;
     if (test_name == "mbist_fault") begin
-      sram_fault_pkg::fault_head = $sformatf("u_head_%0d.", FAULT_HEAD);
+      sram_fault_pkg::fault_head = "u_head_";
       sram_fault_pkg::fault_macro = $sformatf("g_bank[%0d].g_half[%0d].", FAULT_BANK, FAULT_HALF);
       sram_fault_pkg::fault_addr = FAULT_ADDRESS;
       sram_fault_pkg::fault_bit = FAULT_BIT;
-      sram_fault_pkg::fault_value = FAULT_VALUE;
+      sram_fault_pkg::fault_value = fault_value;
       sram_fault_pkg::fault_enable = 1'b1;
     end
     $display("Test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);

@@ -142,6 +142,22 @@ package pg_bench_pkg;
       queue[$].last = 1'b1;
     endfunction
 
+    // Same quad, starting at another vertex
+    function quad_t rotated(quad_t quad, int steps);
+      quad_t result;
+      for (int k = 0; k < 4; k++) begin
+        result.x[k] = quad.x[(k + steps) % 4];
+        result.y[k] = quad.y[(k + steps) % 4];
+      end
+      result.last = quad.last;
+      return result;
+    endfunction
+
+    // Adds a quad that starts at a random vertex, so that the first may lie on a cell's upper edge
+    function void push_rotated(quad_t quad);
+      queue.push_back(rotated(quad, random_range(0, 3)));
+    endfunction
+
     // Four quads around a mesh node, one in each cell, with vertices on the lines
     function void queue_node_quads(int node_x, int node_y, int size);
       int x [4];
@@ -150,16 +166,16 @@ package pg_bench_pkg;
       inner = size / 3;
       x = '{node_x - size, node_x, node_x, node_x - size + inner};
       y = '{node_y - size + inner, node_y - size, node_y, node_y};
-      queue.push_back(make_quad(x, y));
+      push_rotated(make_quad(x, y));
       x = '{node_x, node_x + size, node_x + size - inner, node_x};
       y = '{node_y - size, node_y - size + inner, node_y, node_y};
-      queue.push_back(make_quad(x, y));
+      push_rotated(make_quad(x, y));
       x = '{node_x, node_x + size - inner, node_x + size, node_x};
       y = '{node_y, node_y, node_y + size, node_y + size - inner};
-      queue.push_back(make_quad(x, y));
+      push_rotated(make_quad(x, y));
       x = '{node_x - size + inner, node_x, node_x, node_x - size};
       y = '{node_y, node_y, node_y + size, node_y + size};
-      queue.push_back(make_quad(x, y));
+      push_rotated(make_quad(x, y));
     endfunction
 
     // Strips along the lines through a node, on both sides of each line
@@ -171,10 +187,10 @@ package pg_bench_pkg;
         offset = side == 0 ? -length : 0;
         x = '{node_x + offset, node_x + offset + length, node_x + offset + length, node_x + offset};
         y = '{node_y + 300, node_y + 300, node_y + 520, node_y + 560};
-        if (x[0] >= 0 && x[1] <= 20'hFFFFF) queue.push_back(make_quad(x, y));
+        if (x[0] >= 0 && x[1] <= 20'hFFFFF) push_rotated(make_quad(x, y));
         x = '{node_x - 600, node_x - 380, node_x - 400, node_x - 620};
         y = '{node_y + offset, node_y + offset, node_y + offset + length, node_y + offset + length};
-        if (y[0] >= 0 && y[2] <= 20'hFFFFF) queue.push_back(make_quad(x, y));
+        if (y[0] >= 0 && y[2] <= 20'hFFFFF) push_rotated(make_quad(x, y));
       end
     endfunction
 

@@ -11,8 +11,8 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [256];
   string path;
-  bit checked;
-  bit faulty;
+  bit checked = 1'b0;
+  bit faulty = 1'b0;
 
   // Strip escapes so that RTL and netlist paths compare alike
   function automatic string plain(string text);
@@ -40,8 +40,6 @@ module fakeram7_256x32 (
 
   initial begin
     path = plain($sformatf("%m"));
-    checked = 1'b0;
-    faulty = 1'b0;
   end
 
   // Write replaces the word; a read returns the old word; an idle cycle leaves the output unknown
