@@ -1,0 +1,100 @@
+Runs
+====
+
+One row a run that reached a new stage or decided something. Slack is at SS for
+setup and at FF for hold, from the flow's own report unless the row says
+sign-off. Each record named in the last column tells the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Area (um²)
+     - Record
+   * - First synthesis, 16 lanes
+     - head
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48,889 cells
+     - 001
+   * - First synthesis, 8 lanes
+     - head
+     - synthesis
+     - +1 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 35,977 cells
+     - 001
+   * - First synthesis
+     - top
+     - synthesis
+     - -6 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 46,522 cells
+     - 001
+   * - First placement
+     - head
+     - global route
+     - +22.4
+     - 0
+     - 
+     - 4
+     - 
+     - 28,590 (die)
+     - 002
+   * - First placement
+     - top
+     - global route
+     - -139.6
+     - -20.7
+     - 
+     - 171
+     - 
+     - 289,262 (die)
+     - 002
+   * - Head inputs registered, warp in carry-save
+     - top
+     - placement
+     - -108.3
+     - -2.9
+     - 
+     - 63,943
+     - 
+     - 274,596 (die)
+     - 003
+   * - Strip rows cut beside the hub
+     - top
+     - global route (ideal clocks)
+     - -6.7 (placed), 0.0 (routed)
+     - -0.007
+     - 
+     - 15
+     - 
+     - 282,999 (die)
+     - 003
+   * - First routing
+     - head
+     - GDS, views
+     - -31.0 (sign-off)
+     - -4.54
+     - -8.8 (sign-off)
+     - 0
+     - 0
+     - 28,683 (die)
+     - 004
