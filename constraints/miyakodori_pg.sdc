@@ -145,6 +145,10 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[8]}]
 if {$mode eq "func"} {
     # Core chains end in head 7 at the east end and cross the die to the west edge, and the tester reads them only in shift mode
     set_false_path -to $core_scan_out
+    # Each head's scan inputs feed only the scan input of the first flop of its chain, whose select is
+    # scan_en, held at 0 in this mode; the chain trace of the project's scan check shows that structure.
+    # The segments from head to head therefore carry no functional path, and shift mode times them.
+    set_false_path -from [get_pins u_head_*/scan_out*] -to [get_pins u_head_*/scan_in*]
 }
 
 # Core and fabric crossing
