@@ -11,7 +11,7 @@ SLVT_LIMIT := 28
 # Simulator options shared by every check
 CHECK_SIM = $(SIM) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --seed 1
 
-checks: check-slvt check-scan check-reset-xcheck
+checks: check-slvt check-scan check-reset-xcheck bench-four-state
 test-checks: test-slvt-over test-broken-chain test-unreset-output
 
 # Layout of each level, as the flow writes it
@@ -114,7 +114,7 @@ test-broken-chain: $(CELL_MODELS)
 # Four-state reset check of the RTL
 #
 # A case folder may hold replacements for RTL files of the same name.
-RESET_XCHECK_PASS ?= reset xcheck: PASS
+RESET_XCHECK_PASS ?= RESET XCHECK PASS
 RESET_XCHECK_BENCH ?= tb/reset_xcheck_tb.sv
 RESET_MODELS := tb/models/sram_fault_pkg.sv tb/models/fakeram7_256x32.sv tb/models/asap7_icg.sv
 
@@ -141,3 +141,27 @@ test-unreset-output: check-reset-xcheck
 	fi
 	@tail -5 $(CHECKS)/tests/unreset_output.log
 	@echo "test: PASS, the reset check failed the unreset output"
+
+# Bench runs in four states
+#
+# The sign-off command runs the bench in two states; these runs repeat every plusargs entry of
+# design.json in the four-state simulator, where an unknown value cannot pass as a 0 or a 1.
+BENCH_FILES = $(shell python3 -c 'import glob, json; d = json.load(open("design.json")); \
+    names = [n for p in ["tb/models/asap7_icg.sv", "tb/models/fakeram7_256x32.sv"] + d["files"] + d["bench"]["files"] for n in sorted(glob.glob(p))]; \
+    names = list(dict.fromkeys(names)); names.sort(key=lambda n: not n.endswith("_pkg.sv")); print(" ".join(names))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench-four-state:
+	@mkdir -p $(CHECKS)/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(CHECKS)/bench/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	    $(CHECK_SIM) --top miyakodori_pg_tb $(BENCH_FILES) $$args +period_ns=0.7407 > $$log 2>&1; \
+	    if tail -1 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "bench: $$args PASS"; \
+	    else \
+	        echo "bench: $$args FAIL, log in $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
