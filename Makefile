@@ -23,6 +23,10 @@ all: synth
 # Sources: the package first, then every other file under rtl/
 RTL_FILES := rtl/pg_pkg.sv $(filter-out rtl/pg_pkg.sv,$(sort $(shell find rtl -name '*.sv')))
 
+# Each level's own sources; the head reads no file of the top, so an edit there leaves it alone
+$(HEAD)_RTL_FILES := rtl/pg_pkg.sv $(sort $(shell find rtl/lib rtl/head -name '*.sv'))
+$(TOP)_RTL_FILES := $(RTL_FILES)
+
 # Standard cells at the slow corner: LVT and SLVT, and the RVT clock gate that the RTL instantiates
 CELL_GROUPS := SEQ INVBUF SIMPLE AO OA
 cell_libs = $(foreach flavor,$(2),$(foreach group,$(CELL_GROUPS), \
@@ -72,7 +76,7 @@ $(STAMPS)/elab-$(1): $(STAMPS)/elab-$(1).sha $(STAMPS)/platform
 	@ELAB_LIBS="$$(ELAB_LIBS)" $$(ELABORATE) $(1) $(3) $(PLATFORM)/withdrawn.txt $(2)
 	@touch $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call elab_rules,$(level),$(RTL_FILES),$(BUILD)/$(level)/setup)))
+$(foreach level,$(LEVELS),$(eval $(call elab_rules,$(level),$($(level)_RTL_FILES),$(BUILD)/$(level)/setup)))
 
 setup: $(STAMPS)/elab-$(TOP) $(STAMPS)/elab-$(HEAD)
 
@@ -111,12 +115,12 @@ $(TOP)_SYNTH_RESETS = core_rst_n fabric_rst_n
 
 define synth_rules
 $(STAMPS)/synth-$(1).sha: FORCE $(STAMPS)/platform.sha
-	$$(call content_hash,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(STAMPS)/platform.sha $$($(1)_SYNTH_VIEWS),$$(call synth_settings,$(1),$$($(1)_SYNTH_BLACKBOXES)))
+	$$(call content_hash,$$($(1)_RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(STAMPS)/platform.sha $$($(1)_SYNTH_VIEWS),$$(call synth_settings,$(1),$$($(1)_SYNTH_BLACKBOXES)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(STAMPS)/synth-$(1).sha $(STAMPS)/elab-$(1)
 	@mkdir -p $$(@D)
 	@echo "synth: $(1), log in $$(@D)/synth.log"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$(RTL_FILES)" \
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$($(1)_RTL_FILES)" \
 	SYNTH_LIBS="$$(SS_CELL_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_SYNTH_MACRO_LIBS)" \
 	SYNTH_LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)" SYNTH_DONT_USE="$$(DONT_USE_CELLS)" \
 	SYNTH_BLACKBOXES="$$($(1)_SYNTH_BLACKBOXES)" SYNTH_RESETS="$$($(1)_SYNTH_RESETS)" \
@@ -154,6 +158,8 @@ early: early-head early-top
 # Physical stages of both levels
 -include flow/flow.mk
 include tools/checks.mk
+include tools/equiv.mk
+include flow/flat_timing.mk
 
 # Whole sign-off, the head first since the top takes its views and its run
 signoff-head: head-layout

@@ -205,6 +205,14 @@ foreach {group_buffer group_net feed_buffer feed_net} $macro_branch {
 }
 detailed_placement
 
+# Read the constraints again with the macro branches in place
+# The port budgets count from a register at the mean arrival when they are read, and the new
+# branches' loads move the tree under it. Hold repair on stale budgets added four buffers to each
+# north input, which setup at the slow corner then paid for.
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # Report the tree before repair
 estimate_parasitics -placement
 set report [open $::env(OUT)/reports/clock_arrival.txt w]

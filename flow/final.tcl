@@ -6,7 +6,9 @@ set final_dir $::env(OUT)
 
 # Check the rows and the routes
 check_placement -verbose
-set violations [drt::check_drc -output_file $::env(OUT)/reports/final_drc.rpt]
+drt::check_drc -output_file $::env(OUT)/reports/final_drc.rpt
+set markers [[ord::get_db_block] findMarkerCategory DRC]
+set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 puts "final: $violations routing violations"
 
 # Write the layout and the netlist before extraction, which drops the router's patches

@@ -12,6 +12,7 @@ HEAD_ABSTRACT = build/pg_head/abstract
 TOP_NETLIST ?= build/miyakodori_pg/synth/miyakodori_pg.v
 TOP_SDC ?= constraints/miyakodori_pg.sdc
 TOP_LAYOUT = build/miyakodori_pg/layout
+TOP_FINAL = build/miyakodori_pg/final
 LAYOUT_CORNERS = SS FF
 REPAIR_CORNERS = SS FF
 ABSTRACT_CORNERS = SS TT FF
@@ -33,6 +34,10 @@ $(TOP_LAYOUT)/%: LAYOUT_DESIGN = miyakodori_pg
 $(TOP_LAYOUT)/%: LAYOUT_SDC = $(TOP_SDC)
 $(TOP_LAYOUT)/%: LAYOUT_LEFS = $(abspath $(HEAD_ABSTRACT))/pg_head.lef
 $(TOP_LAYOUT)/%: LAYOUT_LIBS = $(abspath $(HEAD_ABSTRACT))/pg_head_%CORNER%.lib
+$(TOP_FINAL)/%: LAYOUT_DESIGN = miyakodori_pg
+$(TOP_FINAL)/%: LAYOUT_SDC = $(TOP_SDC)
+$(TOP_FINAL)/%: LAYOUT_LEFS = $(abspath $(HEAD_ABSTRACT))/pg_head.lef
+$(TOP_FINAL)/%: LAYOUT_LIBS = $(abspath $(HEAD_ABSTRACT))/pg_head_%CORNER%.lib
 
 # Run one stage script on the previous stage's checkpoint
 # $(1) script, $(2) input, $(3) log name, $(4) corner, $(5) corners that repair sees together
@@ -74,6 +79,10 @@ $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top_floorplan.tcl 
 %/layout/6_clock_tree.odb: %/layout/5_place.odb flow/clock_tree.tcl $$(LAYOUT_COMMON)
 	$(call run_layout,flow/clock_tree.tcl,$<,6_clock_tree,SS,$(REPAIR_CORNERS))
 
+# The top's tree takes the heads' insertion delay from their views
+$(TOP_LAYOUT)/6_clock_tree.odb: $(TOP_LAYOUT)/5_place.odb flow/top_clock_tree.tcl flow/load.tcl flow/miyakodori_pg.cfg
+	$(call run_layout,flow/top_clock_tree.tcl,$<,6_clock_tree,SS,$(REPAIR_CORNERS))
+
 %/layout/7_global_route.odb: %/layout/6_clock_tree.odb flow/global_route.tcl $$(LAYOUT_COMMON)
 	$(call run_layout,flow/global_route.tcl,$<,7_global_route,SS,$(REPAIR_CORNERS))
 
@@ -87,6 +96,13 @@ $(HEAD_FINAL)/pg_head.def: $(HEAD_LAYOUT)/8_detail_route.odb flow/final.tcl flow
 $(HEAD_FINAL)/pg_head.odb $(HEAD_FINAL)/pg_head.v: $(HEAD_FINAL)/pg_head.def
 	test -f $@
 
+# Final layout, netlist and parasitics of the top
+$(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/8_detail_route.odb flow/final.tcl flow/load.tcl flow/miyakodori_pg.cfg
+	$(call run_layout,flow/final.tcl,$<,final,SS,$(REPAIR_CORNERS))
+
+$(TOP_FINAL)/miyakodori_pg.odb $(TOP_FINAL)/miyakodori_pg.v: $(TOP_FINAL)/miyakodori_pg.def
+	test -f $@
+
 # GDS from the routed DEF and the cells' own layouts; the SRAMs have none and stay abstracts
 CELL_GDS = $(foreach flavor,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_EMPTY = fakeram*
@@ -95,6 +111,13 @@ $(HEAD_FINAL)/pg_head.gds: $(HEAD_FINAL)/pg_head.def flow/stream_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py -rd def=$(abspath $<) -rd gds=$(abspath $@) \
 	    -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	    -rd cells="$(CELL_GDS)" -rd empty="$(GDS_EMPTY)" > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	@grep -h "^gds:" $(@D)/gds.log
+
+# The top's GDS takes each head's from its own run
+$(TOP_FINAL)/miyakodori_pg.gds: $(TOP_FINAL)/miyakodori_pg.def $(HEAD_FINAL)/pg_head.gds $(HEAD_ABSTRACT)/pg_head.lef flow/stream_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py -rd def=$(abspath $<) -rd gds=$(abspath $@) \
+	    -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(abspath $(HEAD_ABSTRACT))/pg_head.lef" \
+	    -rd cells="$(CELL_GDS) $(abspath $(HEAD_FINAL))/pg_head.gds" -rd empty="$(GDS_EMPTY)" > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	@grep -h "^gds:" $(@D)/gds.log
 
 # Views of the routed head for the top, one session a corner
@@ -121,5 +144,5 @@ $(TOP_LAYOUT)/placed.png: PICTURE_WIDTH = 4800
 head-layout: $(HEAD_FINAL)/pg_head.gds $(HEAD_ABSTRACT)/pg_head.lef \
     $(foreach corner,$(ABSTRACT_CORNERS),$(HEAD_ABSTRACT)/pg_head_$(corner).lib) \
     $(HEAD_LAYOUT)/placed.png $(HEAD_LAYOUT)/floorplan_check.txt
-top-layout: $(TOP_LAYOUT)/5_place.odb $(TOP_LAYOUT)/placed.png $(TOP_LAYOUT)/floorplan_check.txt
+top-layout: $(TOP_FINAL)/miyakodori_pg.gds $(TOP_LAYOUT)/placed.png $(TOP_LAYOUT)/floorplan_check.txt
 layout: head-layout top-layout

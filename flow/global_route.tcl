@@ -10,9 +10,12 @@ foreach {layer adjustment} $layer_adjustments {
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $::env(OUT)/reports/congestion.rpt -allow_congestion -verbose
 
-# Repair setup, then hold at every corner, on the routes
+# Repair slew and load, then setup, then hold at every corner, on the routes
+# Setup repair after the tree rebuffers some of the high-fanout nets, scan_en among them, and
+# can leave their far pins over the slew limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -41,6 +41,13 @@ if {$channel < $pin_channel_min} {
   puts "floorplan: pin channel widened from [format %.2f $channel] to $pin_channel_min um"
   set channel $pin_channel_min
 }
+
+# Keep the outline of the first synthesis where the settings fix it
+# The top's floorplan is built around the head's outline, so a later netlist of a few
+# hundred cells more or less must not move it.
+if {[info exists pin_channel]} {
+  set channel $pin_channel
+}
 # Neighbouring macros stand apart by at least the macro spacing. Abutted, a wire to a macro's
 # edge pin breaks the spacing rule to its neighbour's obstruction, and the rounding of the pair
 # pitch to sites would leave obstructions a few nm apart.
@@ -48,6 +55,9 @@ set pair_pitch [expr {ceil((2 * $macro_width + $channel + $macro_spacing) / $sit
 set core_width [expr {($pairs - 1) * $pair_pitch + 2 * $macro_width + $channel}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {[info exists core_rows]} {
+  set core_height [expr {$core_rows * $row_height}]
+}
 set band_height [expr {$core_height - $macro_rows * $macro_height}]
 puts [format "floorplan: core %.2f x %.2f um (aspect %.2f), pin channels %.2f um, logic band %.2f um tall" \
   $core_width $core_height [expr {$core_height / $core_width}] $channel $band_height]
