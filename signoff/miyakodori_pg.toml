@@ -331,3 +331,9 @@ sources.VSS = [
   ["M9", 873.08, 244.0], ["M9", 873.08, 250.0], ["M9", 873.08, 256.0],
   ["M9", 873.08, 294.0], ["M9", 873.08, 300.0], ["M9", 873.08, 306.0],
 ]
+
+# Lockup latches ahead of the first head
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each core chain passes from the top's own flops to head 0 through a lockup latch, so that head 0's first flop, on another clock tree, takes the bit half a cycle later"

@@ -65,3 +65,9 @@ reason = "the layout flow swaps flops for scan flops and stitches the chains; th
 # Power from the top's via stacks onto the M6 supply pins
 [power]
 mode = "func"
+
+# Lockup latches at the chain ends
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch at the head's scan output, so that the next head's first flop, on another clock tree, takes the bit half a cycle later"
