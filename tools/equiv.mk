@@ -1,6 +1,6 @@
 # Equivalence of the last netlists with the RTL
 
-.PHONY: equiv equiv-head equiv-top test-equiv-changed-gate
+.PHONY: equiv equiv-head equiv-top test-equiv-changed-gate test-equiv-head-changed-gate
 
 # The checker refuses paths through symbolic links, so everything lies under the real build folder
 EQUIV_DIR = $(realpath $(BUILD))/equiv
@@ -74,7 +74,7 @@ define equiv_job
 	    "  - ['$(2)/net.v', 'inputs/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
 	    "liberty_files: $(call quoted_list,$(EQUIV_LIBS))" \
-	    "mode: replace" "golden_x: free" "coarse_cells: true" \
+	    "mode: replace" "coarse_cells: true" \
 	    "clock: $(call quoted_list,$(3))" \
 	    "constants: {scan_en: 0}" "reset: {$(4)}" "reset_cycles: $(EQUIV_RESET_CYCLES)" \
 	    "unset_registers: chosen_after_reset" \
@@ -82,16 +82,35 @@ define equiv_job
 	    "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $@
 endef
 
-$(EQUIV_DIR)/$(HEAD)/job.yaml: tools/equiv.mk
+# The head's reference holds x where the RTL leaves a value open: the quad FIFO's read of an entry past
+# the 24th, which the read pointer never reaches after the reset, and arms of choices that an enable
+# or a default already covers. Such an x may match either value, as in simulation. With the netlist
+# held to every value of each x, the search did not end within 25 minutes.
+#
+# The stages of the head's synthesis guide the search where the synthesis writes them, which cuts the
+# run from minutes to seconds. The checker believes nothing in them, so stages of another run only
+# slow it down.
+EQUIV_HEAD_STAGES ?= $(BUILD)/$(HEAD)/synth/stages
+
+# $(1) netlist folder below the job
+define equiv_head_job
 	@mkdir -p $(@D)
-	$(call equiv_job,$(HEAD),inputs,core_clk,core_srst_n: 0,)
+	@rm -rf $(@D)/stages
+	$(call equiv_job,$(HEAD),$(1),core_clk,core_srst_n: 0,"golden_x: dont_care")
+	@if [ -f $(EQUIV_HEAD_STAGES)/hints.lec ]; then \
+	    cp -r $(EQUIV_HEAD_STAGES) $(@D)/stages; echo "hints: ['stages']" >> $@; \
+	else echo "equiv: no synthesis stages in $(EQUIV_HEAD_STAGES), so the search runs without hints"; fi
+endef
+
+$(EQUIV_DIR)/$(HEAD)/job.yaml: tools/equiv.mk $(EQUIV_HEAD_NETLIST)
+	$(call equiv_head_job,inputs)
 
 # The top has two clocks, so the guard against pulses on clocks, clears and crossings is off.
 # Glitches on the gated clocks and the core and fabric crossings are then unchecked here, and rest
 # on the crossing check of sign-off and on simulation.
 $(EQUIV_DIR)/$(TOP)/job.yaml: tools/equiv.mk
 	@mkdir -p $(@D)
-	$(call equiv_job,$(TOP),inputs,core_clk fabric_clk,core_rst_n: 0$(comma) fabric_rst_n: 0,"control_rule: off")
+	$(call equiv_job,$(TOP),inputs,core_clk fabric_clk,core_rst_n: 0$(comma) fabric_rst_n: 0,"golden_x: free" "control_rule: off")
 
 # Run a job in its own folder
 # Only exit 0 passes. Exit 2 (no answer) fails as exit 1 does.
@@ -119,7 +138,7 @@ EQUIV_CHANGED := $(EQUIV_DIR)/tests/changed_gate
 
 $(EQUIV_CHANGED)/job.yaml: tools/equiv.mk
 	@mkdir -p $(@D)
-	$(call equiv_job,$(TOP),changed,core_clk fabric_clk,core_rst_n: 0$(comma) fabric_rst_n: 0,"control_rule: off")
+	$(call equiv_job,$(TOP),changed,core_clk fabric_clk,core_rst_n: 0$(comma) fabric_rst_n: 0,"golden_x: free" "control_rule: off")
 
 test-equiv-changed-gate: $(EQUIV_CHANGED)/job.yaml $(EQUIV_DIR)/$(TOP)/inputs/ref.v $(EQUIV_DIR)/$(TOP)/inputs/net.v
 	@mkdir -p $(EQUIV_CHANGED)/inputs $(EQUIV_CHANGED)/changed
@@ -129,5 +148,22 @@ test-equiv-changed-gate: $(EQUIV_CHANGED)/job.yaml $(EQUIV_DIR)/$(TOP)/inputs/re
 	@diff $(EQUIV_DIR)/$(TOP)/inputs/net.v $(EQUIV_CHANGED)/changed/net.v | head -4 || true
 	@cd $(EQUIV_CHANGED) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep "Verdict" $(EQUIV_CHANGED)/run.log | tail -1; \
+	if [ $$status -eq 1 ]; then echo "test: PASS, the check found the changed gate"; \
+	else echo "test: FAIL, exit $$status where 1 was due"; exit 1; fi
+
+# The same for the head, whose x may match either value
+EQUIV_HEAD_CHANGED := $(EQUIV_DIR)/tests/head_changed_gate
+
+$(EQUIV_HEAD_CHANGED)/job.yaml: tools/equiv.mk $(EQUIV_HEAD_NETLIST)
+	$(call equiv_head_job,changed)
+
+test-equiv-head-changed-gate: $(EQUIV_HEAD_CHANGED)/job.yaml $(EQUIV_DIR)/$(HEAD)/inputs/ref.v $(EQUIV_DIR)/$(HEAD)/inputs/net.v
+	@mkdir -p $(EQUIV_HEAD_CHANGED)/inputs $(EQUIV_HEAD_CHANGED)/changed
+	@cp $(EQUIV_DIR)/$(HEAD)/inputs/ref.v $(EQUIV_DIR)/$(HEAD)/inputs/ref.v.boxes $(EQUIV_HEAD_CHANGED)/inputs/
+	@sed '0,/ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_75t_\1 /' $(EQUIV_DIR)/$(HEAD)/inputs/net.v > $(EQUIV_HEAD_CHANGED)/changed/net.v
+	@echo "test: equivalence of the head with one AND gate made an OR"
+	@diff $(EQUIV_DIR)/$(HEAD)/inputs/net.v $(EQUIV_HEAD_CHANGED)/changed/net.v | head -4 || true
+	@cd $(EQUIV_HEAD_CHANGED) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep "Verdict" $(EQUIV_HEAD_CHANGED)/run.log | tail -1; \
 	if [ $$status -eq 1 ]; then echo "test: PASS, the check found the changed gate"; \
 	else echo "test: FAIL, exit $$status where 1 was due"; exit 1; fi

@@ -64,7 +64,7 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] instantiated clock gates kept"
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+synthesize -effort [setting SYNTH_EFFORT medium] -stages [file join $out stages]
 
 # Netlist and reports
 write_netlist -flat -paths [file join $out $top.v]
