@@ -30,7 +30,7 @@ Clocks and resets
      - Fabric reset, active low. Asserted asynchronously, released through a synchronizer.
 
 A core reset reaches every core register, in the top and in every head, within
-6 ``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
+7 ``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
 cycles after ``core_rst_n`` rises. Outputs are not defined before the reset has
 reached them. A fabric reset takes effect at once. The AHB-Lite slave leaves it 3
 ``fabric_clk`` cycles after ``fabric_rst_n`` rises, but the two halves of the

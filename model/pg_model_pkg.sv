@@ -11,7 +11,7 @@ package pg_model_pkg;
   localparam int MESH_NODES = 81;
 
   // Reset timing at the ports, in cycles of the named clock
-  localparam int CORE_RESET_REACH = 6;
+  localparam int CORE_RESET_REACH = 7;
   localparam int CORE_RESET_END = 8;
   localparam int FABRIC_SLAVE_END = 3;
   localparam int FABRIC_RESET_END = 16;

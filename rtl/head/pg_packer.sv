@@ -103,8 +103,17 @@ module pg_packer
     end
   end
 
+  // Judge the bound only once this head has been reset, because the start state is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Hold the trajectory-to-packer bound
-  latency_bound : assert property (@(posedge clk) disable iff (!srst_n) input_valid |-> measured <= 4'd8);
+  latency_bound : assert property (@(posedge clk) disable iff (!srst_n || !reset_seen) input_valid |-> measured <= 4'd8);
 
   // Collect runs into words
   assign push = input_valid & (run_count == RUN_W'(RUNS_PER_WORD - 1));
