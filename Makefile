@@ -174,21 +174,32 @@ FORCE:
 
 # Continuous integration
 #
-# Every landing runs the function checks at both levels, the flow at full size as far as it goes,
-# the early constraint checks on each placed level, and the project's own checks.
+# Every landing runs the function checks at both levels beside the flow at full size through
+# detailed routing, then gates each routed level, runs the early constraint checks on each placed
+# level, proves each level's last netlist equal to its RTL, and runs the project's own checks.
 CI_OUT := $(BUILD)/signoff-ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-physical ci-early ci-flow-gate
 ci-function:
 	@for level in $(LEVELS); do \
 	    echo "ci: signoff $(CI_FUNCTION_CHECKS) on $$level"; \
-	    signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level || exit 1; \
+	    signoff run signoff/$$level.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$$level \
+	        > $(BUILD)/ci-function-$$level.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF" $(BUILD)/ci-function-$$level.log; \
+	    test $$status -eq 0 || exit 1; \
 	done
 
 ci-early: layout
 	signoff run signoff/$(HEAD).toml --early $(HEAD_LAYOUT)/5_place.def --out $(BUILD)/signoff-early/$(HEAD)
 	signoff run signoff/$(TOP).toml --early $(TOP_LAYOUT)/5_place.def --out $(BUILD)/signoff-early/$(TOP)
 
-ci: setup test-withdrawn-macro check-config ci-function layout ci-early checks test-checks
+ci-flow-gate: layout
+	tclsh scripts/flow_gate.tcl $(HEAD) $(BUILD)/$(HEAD)/final/final.log signoff/pending
+	tclsh scripts/flow_gate.tcl $(TOP) $(BUILD)/$(TOP)/final/final.log signoff/pending
+
+ci-physical: layout ci-flow-gate ci-early checks test-checks equiv test-equiv-changed-gate test-equiv-head-changed-gate
+
+ci: setup test-withdrawn-macro check-config
+	$(MAKE) --no-print-directory -j2 ci-function ci-physical
 	@echo "ci: every step passed"

@@ -11,6 +11,28 @@ set markers [[ord::get_db_block] findMarkerCategory DRC]
 set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 puts "final: $violations routing violations"
 
+# Count signal nets without wires and supply pins without a net
+set unrouted 0
+set unconnected 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+puts "final: $unrouted unrouted nets"
+puts "final: $unconnected unconnected supply pins"
+
 # Write the layout and the netlist before extraction, which drops the router's patches
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
