@@ -12,13 +12,9 @@ EQUIV_LIBS = $(SS_CELL_LIBS) $(realpath $(MACRO_LIBS))
 # for eight cycles
 EQUIV_RESET_CYCLES ?= 8
 
-# The routed head once the flow has written it, else the placed one
-ifneq ($(wildcard $(HEAD_FINAL)/pg_head.v),)
+# The last netlist of each level's flow: the routed head, and the routed top read from its database
 EQUIV_HEAD_SOURCE ?= $(HEAD_FINAL)/pg_head.v
-else
-EQUIV_HEAD_SOURCE ?= $(HEAD_LAYOUT)/5_place.odb
-endif
-EQUIV_TOP_SOURCE ?= $(TOP_LAYOUT)/5_place.odb
+EQUIV_TOP_SOURCE ?= $(TOP_FINAL)/miyakodori_pg.odb
 
 # Reference of a level, without its scan outputs, which the RTL ties off
 # $(1) level, $(2) options
