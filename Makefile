@@ -198,7 +198,10 @@ ci-flow-gate: layout
 	tclsh scripts/flow_gate.tcl $(HEAD) $(BUILD)/$(HEAD)/final/final.log signoff/pending
 	tclsh scripts/flow_gate.tcl $(TOP) $(BUILD)/$(TOP)/final/final.log signoff/pending
 
-ci-physical: layout ci-flow-gate ci-early checks test-checks equiv test-equiv-changed-gate test-equiv-head-changed-gate
+ci-physical:
+	$(MAKE) --no-print-directory -j1 layout
+	$(MAKE) --no-print-directory -j1 ci-flow-gate ci-early checks test-checks equiv \
+	    test-equiv-changed-gate test-equiv-head-changed-gate
 
 ci: setup test-withdrawn-macro check-config
 	$(MAKE) --no-print-directory -j2 ci-function ci-physical
