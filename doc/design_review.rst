@@ -79,15 +79,17 @@ First review
      - medium
      - The clock-gate wrapper ORs the synchronous reset into the enable, and
        registers that drive gate enables are on ungated clocks.
-     - The four-state reset simulation (``make xcheck``).
+     - The four-state reset simulation (``make check-reset-xcheck``), which passes and fails on an
+       AHB-Lite slave with an unreset output (``tests/cases/unreset_output``).
    * - R8
      - At 2.5:1 the head's logic band would be 64 to 74% full, and the macros'
        50 ps hold at 1,344 inputs would take about 6,700 hold buffers.
      - high
      - A head near 2.9:1, narrow pin channels that hold the macro-side logic, band
        density at most 65%, and the macros clocked early by about their hold time.
-     - The floorplan check (band density) on the placed head. The hold-buffer count
-       needs the clock tree, which is not built yet.
+     - The floorplan check on the placed head (band density 48%, densest 10 um bin
+       59%). The routed head has 0 of its 2,134 hold buffers on macro inputs, with
+       the macros clocked about 51 ps early at FF.
    * - R9
      - The kit's macro Liberty charges 1.345 pJ on every clock edge, about 3.76 mW
        a macro against the specification's 0.75 mW.
@@ -95,19 +97,21 @@ First review
      - The setup step derives a run-time Liberty with scaled energy and unchanged
        timing, named by the sign-off configuration. Power figures resting on it are
        estimates.
-     - The head's power report, once the head is routed (not run yet).
+     - The head's sign-off power check: 24.06 mW of macro power (32 x 0.75 mW) in
+       37.27 mW, an estimate that rests on the derived macro Liberty.
    * - R10
      - At about 1.45 W/mm², one feed point a bump at 50 um gives about 2.45% drop
        at the top, over a 2.0% share.
      - medium
      - The split is 0.5% in the head and 2.5% at the top, and each bump is modelled
        as feed points across its pad.
-     - The sign-off IR check at both levels (not run yet).
+     - The sign-off IR check. The head reads 2.04% on VDD and 1.59% on VSS against
+       its 0.5% share, which is open. The top's has not run yet.
    * - R11
      - Heads of 2.5:1 give a 3.4:1 die.
      - medium
      - Heads near 2.9:1 and channels only as wide as scan and power need.
-     - The floorplan check reports the die's aspect.
+     - The floorplan check: die 912.9 x 310.0 um, aspect 2.95.
    * - R12
      - With M7 kept for the heads' via stacks, the hub's and the north strip's rows
        have no path up to M8.
@@ -145,7 +149,8 @@ Second review
      - Port budgets count from the mean clock arrival at the port registers, and
        the hub is clocked with that arrival at each corner. The integration notes
        state it, and the sign-off clock check holds the port registers to the mean.
-     - The figures need the clock tree, which is not built yet.
+     - The head's sign-off run gives its clock latency (316 ps at SS, 194 ps at FF).
+       The top's clock tree is not closed, so the hub-side figures are open.
    * - S3
      - A commit while the last quad of tile N and all of tile N+1 wait in the
        pipeline swaps after N's ``last``, so tile N+1 uses the settings meant for

@@ -63,8 +63,11 @@ Top units
        register output. Sets the swap mark.
    * - Warp
      - ``core_clk``
-     - One quad a cycle. Cell selection, fractions, and bilinear interpolation of
-       the four nodes for every vertex, pipelined for the core clock.
+     - One quad a cycle in ten stages. Cell selection, fractions, and bilinear
+       interpolation of the four nodes for every vertex. Each product is formed in
+       carry-save form in a stage of its own, and each final add is split into a
+       compress and a short add, because a whole multiply-and-add did not fit the
+       core clock after placement.
    * - Broadcast
      - ``core_clk``
      - Sends each warped quad to all heads through the north strip when every head
@@ -293,3 +296,44 @@ north strip it also carries straps down to the top's own rows. The 3% static IR
 drop is shared as 0.5% inside the head and 2.5% at the top, because the two
 drops add. The top's drop is analysed from feed points on M9 at the bump pitch,
 spread over each bump's pad.
+
+Sizes and margins
+-----------------
+
+The head's outline comes from its first full synthesis. Its standard cells
+took about 5,970 um² and its 32 macros 11,236 um² (32 x 8.36 x 42 um). At 62%
+utilization, counted as OpenROAD counts it, that needs a core of 27,770 um². At
+2.9:1 the core is 97.9 x 283.8 um, and the die 100.548 x 285.39 um with its
+margins. The pin channels between facing macros came out 7.8 um wide, wider
+than pin access needs, because the aspect fixes the width.
+
+The die follows from the heads. Eight heads of 100.548 um, seven channels and a
+west channel for the lockup latches, and a hub sized by its own cells at 40%
+density (67.9 um) give 912.9 um. The heads' 285.39 um and a north strip of
+20.25 um give 309.96 um. The aspect is 2.95:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Head
+     - Top
+   * - Cells after synthesis
+     - 35,879
+     - 49,197 (heads as blocks)
+   * - Die (um)
+     - 100.548 x 285.39
+     - 912.924 x 309.96
+   * - Macros
+     - 32 tile macros
+     - 8 heads
+   * - Routing layers
+     - M1 to M6
+     - M1 to M7, power on M8 and M9
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. A later RTL
+change needs a reason from a report, a review finding or a failing test, and is
+recorded in ``runs/``.

@@ -96,5 +96,25 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - -8.8 (sign-off)
      - 0
      - 0
-     - 28,683 (die)
+     - 28,695 (die)
      - 004
+   * - Head closure, run 4
+     - head
+     - GDS, views, full sign-off
+     - +1.8 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 28,695 (die)
+     - 005
+   * - First routing
+     - top
+     - GDS
+     - -122.6
+     - -4.85
+     - -15.2
+     - 0
+     - 0
+     - 282,970 (die)
+     - 005

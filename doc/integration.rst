@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+Miyakodori-PG is delivered as one hard block, ``miyakodori_pg``, that holds
+eight copies of the hardened head ``pg_head``. These notes tell you what the
+block expects from the chip around it. The ports and registers are specified in
+the interface specification, and the implementation plan in the design
+specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout. Nothing in the list is
+committed, because each is rebuilt from the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path under ``build/``
+   * - GDS of the block, with the heads merged
+     - ``miyakodori_pg/final/miyakodori_pg.gds``
+   * - LEF abstract of the block
+     - ``miyakodori_pg/abstract/miyakodori_pg.lef``
+   * - Liberty views at SS, TT and FF
+     - ``miyakodori_pg/abstract/miyakodori_pg_{SS,TT,FF}.lib``
+   * - Netlists of the block and of the head
+     - ``miyakodori_pg/final/miyakodori_pg.v``, ``pg_head/final/pg_head.v``
+   * - Parasitics
+     - ``miyakodori_pg/final/miyakodori_pg.spef``
+   * - Constraints
+     - ``constraints/miyakodori_pg.sdc`` (committed, both modes)
+   * - Head abstract and views
+     - ``pg_head/abstract/pg_head.lef``, ``pg_head_{SS,TT,FF}.lib``
+
+Clocks
+------
+
+``core_clk`` and ``fabric_clk`` enter on the west edge and are asynchronous to
+each other. Both must run in functional use. In scan shift both run at 100 MHz.
+
+The south-edge ports are timed from the mean clock arrival at the block's
+south-edge port registers. The datapath hub beside the south edge must receive
+its clock with that same arrival at every corner, or the 300 ps that the hub
+takes on each side of the interface no longer holds. The block's clock
+latency to those registers is reported by its sign-off run at each corner
+(``clock_latency_ns``).
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously and must be
+released cleanly. Each can be used alone, with the outcome that the interface
+specification gives. Hold ``test_mode`` low in functional use, because it
+bypasses both reset synchronizers.
+
+Host order of quads
+-------------------
+
+The host must fracture quads to fit inside one mesh cell and send them
+clockwise. To keep every head busy, it should interleave the heads' quads so that
+no more than 16 consecutive quads belong to one head alone. Longer runs are drawn
+correctly but stall the broadcast.
+
+Pin order
+---------
+
+The south edge carries, from west to east, the frame stream of heads 0 to 3,
+the quad input, and the frame streams of heads 4 to 7. Each head's stream lies
+right below that head. The order of the pins, which the hub's layout must
+follow, is written in ``flow/pin_order.tcl`` and placed from it by the floorplan.
+
+Power
+-----
+
+The block's supplies are VDD and VSS on M9 straps. M8 and M9 carry power, and
+the block's signals stay on M1 to M7. The static IR drop is shared as 0.5%
+inside each head and 2.5% at the block's level, which the sign-off runs take
+from feed points at the bump pitch. Place the bumps over the M9 straps as the
+design specification describes.
+
+Test
+----
+
+The block has nine scan chains. Chains 0 to 7 run in ``core_clk`` through the
+block's own core registers and then through heads 0 to 7. Chain 8 holds the
+``fabric_clk`` registers. Each head's chain ends in a lockup latch. Shift with
+``scan_en`` high and ``test_mode`` high. While both are high the tile macros'
+chip enables are held off, so a shift leaves their contents alone, and the
+macros are not tested by scan. Test them with the memory self-test over
+AHB-Lite.
