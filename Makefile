@@ -206,3 +206,17 @@ ci-physical:
 ci: setup test-withdrawn-macro check-config
 	$(MAKE) --no-print-directory -j2 ci-function ci-physical
 	@echo "ci: every step passed"
+
+# Hand-off views, gathered from the routed levels
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: layout
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/$(TOP)/final/$(TOP).gds $(BUILD)/$(TOP)/final/$(TOP).v $(BUILD)/$(TOP)/final/$(TOP).spef \
+	    $(BUILD)/$(TOP)/final/$(TOP).def $(HANDOFF)/
+	cp $(BUILD)/$(HEAD)/final/$(HEAD).gds $(BUILD)/$(HEAD)/final/$(HEAD).v $(BUILD)/$(HEAD)/final/$(HEAD).spef $(HANDOFF)/
+	cp $(BUILD)/$(HEAD)/abstract/$(HEAD).lef $(BUILD)/$(HEAD)/abstract/$(HEAD)_SS.lib \
+	    $(BUILD)/$(HEAD)/abstract/$(HEAD)_TT.lib $(BUILD)/$(HEAD)/abstract/$(HEAD)_FF.lib $(HANDOFF)/
+	cp constraints/$(TOP).sdc constraints/$(HEAD).sdc flow/pin_order.tcl $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"

@@ -10,28 +10,32 @@ specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout. Nothing in the list is
-committed, because each is rebuilt from the sources.
+``make handoff`` rebuilds the routed levels from a clean checkout and gathers
+their views in ``build/handoff/``. Nothing in the list is committed, because
+each is rebuilt from the sources.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Path under ``build/``
+     - File in ``build/handoff/``
    * - GDS of the block, with the heads merged
-     - ``miyakodori_pg/final/miyakodori_pg.gds``
-   * - LEF abstract of the block
-     - ``miyakodori_pg/abstract/miyakodori_pg.lef``
-   * - Liberty views at SS, TT and FF
-     - ``miyakodori_pg/abstract/miyakodori_pg_{SS,TT,FF}.lib``
+     - ``miyakodori_pg.gds``
    * - Netlists of the block and of the head
-     - ``miyakodori_pg/final/miyakodori_pg.v``, ``pg_head/final/pg_head.v``
-   * - Parasitics
-     - ``miyakodori_pg/final/miyakodori_pg.spef``
-   * - Constraints
-     - ``constraints/miyakodori_pg.sdc`` (committed, both modes)
-   * - Head abstract and views
-     - ``pg_head/abstract/pg_head.lef``, ``pg_head_{SS,TT,FF}.lib``
+     - ``miyakodori_pg.v``, ``pg_head.v``
+   * - Layout of the block
+     - ``miyakodori_pg.def``
+   * - Parasitics of the block and of the head
+     - ``miyakodori_pg.spef``, ``pg_head.spef``
+   * - Head abstract and timing views at SS, TT and FF
+     - ``pg_head.lef``, ``pg_head_SS.lib``, ``pg_head_TT.lib``, ``pg_head_FF.lib``
+   * - Constraints, both modes in each file
+     - ``miyakodori_pg.sdc``, ``pg_head.sdc``
+   * - Pin order
+     - ``pin_order.tcl``
+
+The block's own LEF abstract and Liberty views are not built yet, because its
+clock tree and timing are still open.
 
 Clocks
 ------
