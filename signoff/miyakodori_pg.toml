@@ -3,6 +3,9 @@
 include = "signoff/miyakodori_pg.limits.toml"
 design = "design.json"
 
+# The top times and checks eight heads and 49,000 cells of its own: give each tool twice the time
+patience = 2
+
 [files]
 synth = "build/miyakodori_pg/synth/miyakodori_pg.v"
 def = "build/miyakodori_pg/final/miyakodori_pg.def"
@@ -337,3 +340,9 @@ sources.VSS = [
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each core chain passes from the top's own flops to head 0 through a lockup latch, so that head 0's first flop, on another clock tree, takes the bit half a cycle later"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ start an access alike and IDLE and BUSY start none, so only htrans[1] is read"
