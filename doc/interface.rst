@@ -32,8 +32,8 @@ Clocks and resets
 A core reset reaches every core register, in the top and in every head, within
 7 ``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
 cycles after ``core_rst_n`` rises. Outputs are not defined before the reset has
-reached them. A fabric reset takes effect at once. The AHB-Lite slave leaves it 3
-``fabric_clk`` cycles after ``fabric_rst_n`` rises, but the two halves of the
+reached them. A fabric reset takes effect within one ``fabric_clk`` cycle. The AHB-Lite slave
+leaves it 4 ``fabric_clk`` cycles after ``fabric_rst_n`` rises, but the two halves of the
 bridge take longer, because each must see the other leave reset through a
 synchronizer. Until then an access completes with ERROR and has no effect. The
 fabric reset has ended, as seen at the AHB-Lite port, at the latest 16

@@ -13,7 +13,7 @@ package pg_model_pkg;
   // Reset timing at the ports, in cycles of the named clock
   localparam int CORE_RESET_REACH = 7;
   localparam int CORE_RESET_END = 8;
-  localparam int FABRIC_SLAVE_END = 3;
+  localparam int FABRIC_SLAVE_END = 4;
   localparam int FABRIC_RESET_END = 16;
   localparam int SYNC_STAGES = 2;
 

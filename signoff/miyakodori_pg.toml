@@ -68,7 +68,7 @@ reason = "the request and answer toggles each pass a two-stage synchronizer of t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage_3", "u_fabric_reset_sync.stage_3"]
+from = ["u_core_reset_sync.stage_3", "fabric_srst_n"]
 reason = "each half of the bridge sees the other domain's reset through a two-stage synchronizer"
 
 [[crossing]]

@@ -42,6 +42,7 @@ module miyakodori_pg
 
   // Reset synchronizers at the west edge
   logic core_srst_n;
+  logic fabric_sync_srst_n;
   logic fabric_srst_n;
   logic hub_srst_n;
   logic [HEADS-1:0] head_srst_n;
@@ -57,8 +58,13 @@ module miyakodori_pg
     .clk       (fabric_clk),
     .rst_n     (fabric_rst_n),
     .test_mode (test_mode),
-    .srst_n    (fabric_srst_n)
+    .srst_n    (fabric_sync_srst_n)
   );
+
+  // Register the fabric reset once more, so that its raw assertion reaches only the synchronizer
+  always_ff @(posedge fabric_clk) begin
+    fabric_srst_n <= fabric_sync_srst_n;
+  end
 
   pg_core_reset u_core_reset (
     .core_clk    (core_clk),
