@@ -147,8 +147,9 @@ if {$mode eq "func"} {
     set_false_path -to $core_scan_out
     # Each head's scan inputs feed only the scan input of the first flop of its chain, whose select is
     # scan_en, held at 0 in this mode; the chain trace of the project's scan check shows that structure.
-    # The segments from head to head therefore carry no functional path, and shift mode times them.
-    set_false_path -through [get_pins u_head_*/scan_out*] -to [get_pins u_head_*/scan_in*]
+    # The segments into the heads, from the top's lockup latches and from head to head, therefore carry
+    # no functional path, and shift mode times them.
+    set_false_path -to [get_pins u_head_*/scan_in*]
 }
 
 # Core and fabric crossing
