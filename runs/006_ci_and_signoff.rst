@@ -63,3 +63,14 @@ hub's register stage (-42.0 ps) and through the warp's carry-save stages
 (-33.8 ps). Both follow from the top's clock tree, which puts its own registers
 about 800 ps behind the clock port. The worst hold paths are ``frame_ready``
 into the heads (-15.2 ps).
+
+The top's full sign-off run did not finish. The kernel's out-of-memory killer
+stopped it after the checks above, while a CI run and other sign-off runs shared
+the machine. It needs a run with the machine to itself; the top's rows in
+``signoff/pending`` say which checks have not run on the routed top.
+
+Two later clean CI runs placed the top at -73.6 ps and then, with every scan
+segment into the heads cut in functional mode, as recorded in the table of runs.
+The routed top's final timing moved between -42 ps and -152 ps of setup from run
+to run, with the warp's cell select worst in the last one, which shows how little
+margin the stock clock tree leaves.
