@@ -69,8 +69,25 @@ stopped it after the checks above, while a CI run and other sign-off runs shared
 the machine. It needs a run with the machine to itself; the top's rows in
 ``signoff/pending`` say which checks have not run on the routed top.
 
-Two later clean CI runs placed the top at -73.6 ps and then, with every scan
-segment into the heads cut in functional mode, as recorded in the table of runs.
-The routed top's final timing moved between -42 ps and -152 ps of setup from run
-to run, with the warp's cell select worst in the last one, which shows how little
-margin the stock clock tree leaves.
+Two later clean CI runs placed the top at -73.6 ps, on the path from the top's
+lockup latch into head 0's scan input, and then at 0.0 ps once every scan
+segment into the heads was cut in functional mode. The routed top's final timing
+moved between -42 ps and -152 ps of setup and between -15 ps and -29 ps of hold
+from run to run, with the warp's cell select worst in one of them, which shows
+how little margin the stock clock tree leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clean CI run
+     - Top placed (ps)
+     - Top routed, setup / hold (ps)
+     - Head routed, setup / hold (ps)
+   * - Fabric reset register added
+     - -73.6
+     - -152.4 / -28.6
+     - -2.0 / +7.6
+   * - Every scan segment into the heads cut
+     - 0.0
+     - -51.5 / -27.8
+     - -2.0 / +7.6

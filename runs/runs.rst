@@ -118,3 +118,13 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 282,970 (die)
      - 005
+   * - Clean CI run, scan segments cut
+     - top
+     - GDS
+     - 0.0 (placed), -51.5 (routed)
+     - -36.2
+     - -27.8
+     - 0
+     - 0
+     - 282,970 (die)
+     - 006
