@@ -28,8 +28,8 @@ Each figure names the run that gave it (records in `runs/`).
 | Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion | bench `test=workload` |
 | Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault` |
 | Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload` |
-| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +1.8 ps (sign-off); top -42.0 ps (flow's extraction) | 005, 006 |
-| Hold at FF | 8 ps uncertainty | head +7.7 ps (sign-off); top -15.2 ps (flow's extraction) | 005, 006 |
+| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +1.8 ps (sign-off); top 0.0 ps placed, -51.5 ps routed (flow) | 005, 006 |
+| Hold at FF | 8 ps uncertainty | head +7.7 ps (sign-off); top -27.8 ps routed (flow) | 005, 006 |
 | Fabric clock | 400 MHz, asynchronous | crossings bounded to one core period; top timing open | 005 |
 | Cells | head 36,000, top 30,000 (planned) | head 35,879, top 49,197 | 001, 003 |
 | SLVT | at most 28% of cells | head 12.1%, whole chip 9.4% (placed) | `make check-slvt` |
