@@ -91,3 +91,11 @@ how little margin the stock clock tree leaves.
      - 0.0
      - -51.5 / -27.8
      - -2.0 / +7.6
+
+The last clean CI run then stopped in the equivalence test of the top: its bad
+netlist, with the first two-input AND made an OR, was still unsettled after 17
+minutes (the same gate had taken one minute on the netlist before the fabric
+reset register). Both bad netlists now turn every two-input AND into an OR. On
+that run's netlists the top's failed in 2 minutes 21 seconds and the head's in 2
+minutes 58 seconds, as the tests require; every other step of that run had
+passed.
