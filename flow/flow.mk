@@ -1,5 +1,6 @@
 # Layout stages
 
+comma := ,
 LAYOUT_THREADS ?= 8
 SRAM_LEF ?= $(abspath build/platform/lef/fakeram7_256x32.lef)
 SRAM_LIB ?= $(abspath build/platform/lib/fakeram7_256x32.lib)
@@ -47,57 +48,87 @@ define run_layout
 	FLOW_IN=$(abspath $(2)) OUT=$(abspath $(@D)) SDC=$(abspath $(LAYOUT_SDC)) \
 	MACRO_LEFS="$(LAYOUT_LEFS)" MACRO_LIBS="$(LAYOUT_LIBS)" \
 	$(PNR) -exit $(abspath $(1)) > $(@D)/$(3).log 2>&1 || (tail -20 $(@D)/$(3).log; exit 1)
-	@grep -h "^floorplan:\|^scan:\|^place:\|^clock:\|^route:\|^final:" $(@D)/$(3).log || true
+	@grep -h "^floorplan:\|^scan:\|^place:\|^clock:\|^route:\|^eco:\|^final:" $(@D)/$(3).log || true
 endef
 
-LAYOUT_COMMON = flow/load.tcl flow/$(notdir $*).cfg
+# Content stamps of each stage's sources
+# A stage's stamp holds the hash of its script, the session setup, the level's settings and its
+# constraints, and is rewritten only when one of these changes in content. A stage reruns when its
+# stamp or its input checkpoint is newer, so a fresh checkout over an old build reruns nothing.
+LAYOUT_SETUP = flow/load.tcl
+stage_sources = $(LAYOUT_SETUP) flow/$(1).cfg constraints/$(1).sdc
+
+define stage_stamp
+$(2)/.sources/$(3).sha: FORCE
+	$$(call content_hash,$(4) $$(call stage_sources,$(1)),$(3))
+endef
+HEAD_STAGES := 1_floorplan:flow/head_floorplan.tcl 2_grid:flow/grid.tcl 3_scan:flow/scan_swap.tcl \
+    4_global_place:flow/global_place.tcl 5_place:flow/place.tcl 6_clock_tree:flow/clock_tree.tcl \
+    7_global_route:flow/global_route.tcl 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl \
+    floorplan_check:scripts/check_floorplan.tcl
+TOP_STAGES := 1_floorplan:flow/top_floorplan.tcl,flow/pin_order.tcl 2_grid:flow/grid.tcl 3_scan:flow/scan_swap.tcl \
+    4_global_place:flow/global_place.tcl 5_place:flow/place.tcl 6_clock_tree:flow/top_clock_tree.tcl \
+    7_global_route:flow/global_route.tcl 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl \
+    floorplan_check:scripts/check_floorplan.tcl
+$(foreach stage,$(HEAD_STAGES),$(eval $(call stage_stamp,pg_head,$(HEAD_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
+$(foreach stage,$(TOP_STAGES),$(eval $(call stage_stamp,miyakodori_pg,$(TOP_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
+$(eval $(call stage_stamp,pg_head,$(HEAD_FINAL),final,flow/final.tcl))
+$(eval $(call stage_stamp,miyakodori_pg,$(TOP_FINAL),final,flow/final.tcl))
+$(eval $(call stage_stamp,pg_head,$(HEAD_FINAL),gds,flow/stream_gds.py))
+$(eval $(call stage_stamp,miyakodori_pg,$(TOP_FINAL),gds,flow/stream_gds.py))
+$(eval $(call stage_stamp,pg_head,$(HEAD_ABSTRACT),abstract,flow/abstract.tcl))
 
 .SECONDEXPANSION:
 .PRECIOUS: %/layout/1_floorplan.odb %/layout/2_grid.odb %/layout/3_scan.odb %/layout/4_global_place.odb \
-    %/layout/5_place.odb %/layout/6_clock_tree.odb %/layout/7_global_route.odb %/layout/8_detail_route.odb
+    %/layout/5_place.odb %/layout/6_clock_tree.odb %/layout/7_global_route.odb %/layout/8_detail_route.odb \
+    %/layout/9_eco.odb
 
-$(HEAD_LAYOUT)/1_floorplan.odb: $(HEAD_NETLIST) $(HEAD_SDC) flow/head_floorplan.tcl flow/load.tcl flow/pg_head.cfg
+$(HEAD_LAYOUT)/1_floorplan.odb: $(HEAD_NETLIST) $(HEAD_LAYOUT)/.sources/1_floorplan.sha
 	$(call run_layout,flow/head_floorplan.tcl,$<,1_floorplan,SS)
 
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) flow/top_floorplan.tcl flow/load.tcl flow/miyakodori_pg.cfg \
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_LAYOUT)/.sources/1_floorplan.sha \
     $(HEAD_ABSTRACT)/pg_head.lef $(foreach corner,$(LAYOUT_CORNERS),$(HEAD_ABSTRACT)/pg_head_$(corner).lib)
 	$(call run_layout,flow/top_floorplan.tcl,$<,1_floorplan,SS)
 
-%/layout/2_grid.odb: %/layout/1_floorplan.odb flow/grid.tcl $$(LAYOUT_COMMON)
+%/layout/2_grid.odb: %/layout/1_floorplan.odb %/layout/.sources/2_grid.sha
 	$(call run_layout,flow/grid.tcl,$<,2_grid,SS)
 
-%/layout/3_scan.odb: %/layout/2_grid.odb flow/scan_swap.tcl $$(LAYOUT_COMMON)
+%/layout/3_scan.odb: %/layout/2_grid.odb %/layout/.sources/3_scan.sha
 	$(call run_layout,flow/scan_swap.tcl,$<,3_scan,SS)
 
-%/layout/4_global_place.odb: %/layout/3_scan.odb flow/global_place.tcl $$(LAYOUT_COMMON)
+%/layout/4_global_place.odb: %/layout/3_scan.odb %/layout/.sources/4_global_place.sha
 	$(call run_layout,flow/global_place.tcl,$<,4_global_place,SS)
 
-%/layout/5_place.odb: %/layout/4_global_place.odb flow/place.tcl $$(LAYOUT_COMMON)
+%/layout/5_place.odb: %/layout/4_global_place.odb %/layout/.sources/5_place.sha
 	$(call run_layout,flow/place.tcl,$<,5_place,SS)
 
 # Clock tree, routing and the final checkpoint repair at the slow and fast corners together
-%/layout/6_clock_tree.odb: %/layout/5_place.odb flow/clock_tree.tcl $$(LAYOUT_COMMON)
+$(HEAD_LAYOUT)/6_clock_tree.odb: $(HEAD_LAYOUT)/5_place.odb $(HEAD_LAYOUT)/.sources/6_clock_tree.sha
 	$(call run_layout,flow/clock_tree.tcl,$<,6_clock_tree,SS,$(REPAIR_CORNERS))
 
 # The top's tree takes the heads' insertion delay from their views
-$(TOP_LAYOUT)/6_clock_tree.odb: $(TOP_LAYOUT)/5_place.odb flow/top_clock_tree.tcl flow/load.tcl flow/miyakodori_pg.cfg
+$(TOP_LAYOUT)/6_clock_tree.odb: $(TOP_LAYOUT)/5_place.odb $(TOP_LAYOUT)/.sources/6_clock_tree.sha
 	$(call run_layout,flow/top_clock_tree.tcl,$<,6_clock_tree,SS,$(REPAIR_CORNERS))
 
-%/layout/7_global_route.odb: %/layout/6_clock_tree.odb flow/global_route.tcl $$(LAYOUT_COMMON)
+%/layout/7_global_route.odb: %/layout/6_clock_tree.odb %/layout/.sources/7_global_route.sha
 	$(call run_layout,flow/global_route.tcl,$<,7_global_route,SS,$(REPAIR_CORNERS))
 
-%/layout/8_detail_route.odb: %/layout/7_global_route.odb flow/detail_route.tcl $$(LAYOUT_COMMON)
+%/layout/8_detail_route.odb: %/layout/7_global_route.odb %/layout/.sources/8_detail_route.sha
 	$(call run_layout,flow/detail_route.tcl,$<,8_detail_route,SS,$(REPAIR_CORNERS))
 
+# Timing repair on the routed layout, as an engineering change of its own
+%/layout/9_eco.odb: %/layout/8_detail_route.odb %/layout/.sources/9_eco.sha
+	$(call run_layout,flow/eco.tcl,$<,9_eco,SS,$(REPAIR_CORNERS))
+
 # Final layout, netlist and parasitics of the head
-$(HEAD_FINAL)/pg_head.def: $(HEAD_LAYOUT)/8_detail_route.odb flow/final.tcl flow/load.tcl flow/pg_head.cfg
+$(HEAD_FINAL)/pg_head.def: $(HEAD_LAYOUT)/9_eco.odb $(HEAD_FINAL)/.sources/final.sha
 	$(call run_layout,flow/final.tcl,$<,final,SS,$(REPAIR_CORNERS))
 
 $(HEAD_FINAL)/pg_head.odb $(HEAD_FINAL)/pg_head.v: $(HEAD_FINAL)/pg_head.def
 	test -f $@
 
 # Final layout, netlist and parasitics of the top
-$(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/8_detail_route.odb flow/final.tcl flow/load.tcl flow/miyakodori_pg.cfg
+$(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/9_eco.odb $(TOP_FINAL)/.sources/final.sha
 	$(call run_layout,flow/final.tcl,$<,final,SS,$(REPAIR_CORNERS))
 
 $(TOP_FINAL)/miyakodori_pg.odb $(TOP_FINAL)/miyakodori_pg.v: $(TOP_FINAL)/miyakodori_pg.def
@@ -107,21 +138,21 @@ $(TOP_FINAL)/miyakodori_pg.odb $(TOP_FINAL)/miyakodori_pg.v: $(TOP_FINAL)/miyako
 CELL_GDS = $(foreach flavor,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_EMPTY = fakeram*
 
-$(HEAD_FINAL)/pg_head.gds: $(HEAD_FINAL)/pg_head.def flow/stream_gds.py
+$(HEAD_FINAL)/pg_head.gds: $(HEAD_FINAL)/pg_head.def $(HEAD_FINAL)/.sources/gds.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py -rd def=$(abspath $<) -rd gds=$(abspath $@) \
 	    -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	    -rd cells="$(CELL_GDS)" -rd empty="$(GDS_EMPTY)" > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	@grep -h "^gds:" $(@D)/gds.log
 
 # The top's GDS takes each head's from its own run
-$(TOP_FINAL)/miyakodori_pg.gds: $(TOP_FINAL)/miyakodori_pg.def $(HEAD_FINAL)/pg_head.gds $(HEAD_ABSTRACT)/pg_head.lef flow/stream_gds.py
+$(TOP_FINAL)/miyakodori_pg.gds: $(TOP_FINAL)/miyakodori_pg.def $(HEAD_FINAL)/pg_head.gds $(HEAD_ABSTRACT)/pg_head.lef $(TOP_FINAL)/.sources/gds.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py -rd def=$(abspath $<) -rd gds=$(abspath $@) \
 	    -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(abspath $(HEAD_ABSTRACT))/pg_head.lef" \
 	    -rd cells="$(CELL_GDS) $(abspath $(HEAD_FINAL))/pg_head.gds" -rd empty="$(GDS_EMPTY)" > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	@grep -h "^gds:" $(@D)/gds.log
 
 # Views of the routed head for the top, one session a corner
-$(HEAD_ABSTRACT)/pg_head_%.lib: $(HEAD_FINAL)/pg_head.odb flow/abstract.tcl flow/load.tcl flow/pg_head.cfg
+$(HEAD_ABSTRACT)/pg_head_%.lib: $(HEAD_FINAL)/pg_head.odb $(HEAD_ABSTRACT)/.sources/abstract.sha
 	$(call run_layout,flow/abstract.tcl,$<,abstract_$*,$*)
 
 $(HEAD_ABSTRACT)/pg_head.lef: $(HEAD_ABSTRACT)/pg_head_SS.lib
@@ -136,7 +167,7 @@ $(TOP_LAYOUT)/placed.png: PICTURE_WIDTH = 4800
 	openroad -no_splash -exit scripts/layout_picture.tcl > $*/layout/picture.log 2>&1
 
 # Floorplan check of each placed level
-%/layout/floorplan_check.txt: %/layout/5_place.odb scripts/check_floorplan.tcl $$(LAYOUT_COMMON)
+%/layout/floorplan_check.txt: %/layout/5_place.odb %/layout/.sources/floorplan_check.sha
 	$(call run_layout,scripts/check_floorplan.tcl,$<,floorplan_check,SS)
 	grep "^floorplan check" $(@D)/floorplan_check.log > $@
 

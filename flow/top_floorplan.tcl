@@ -71,11 +71,36 @@ for {set index 0} {$index < $head_count} {incr index} {
   }
 }
 
+# Move each hardened block onto the tracks of its pin layers
+# A block whose origin lies off the M5 pitch across or the M4 pitch up leaves every one of its pins
+# without an access point for the router (DRT-0073). The shift is under half a pitch, well inside
+# the block's halo.
+set tech [ord::get_db_tech]
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] origin count step_x
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] origin count step_y
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $head_master} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set snapped_x [expr {round(double($x) / $step_x) * $step_x}]
+  set snapped_y [expr {round(double($y) / $step_y) * $step_y}]
+  if {$snapped_x != $x || $snapped_y != $y} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $snapped_x $snapped_y
+    $inst setPlacementStatus $status
+    incr moved
+  }
+}
+puts "floorplan: $moved heads moved onto the M5 and M4 tracks"
+
 # Cut the north strip's rows over the heads beside the hub
 # The hub's own logic would otherwise spread there and take the tracks that the broadcast, the
 # register bus and the scan chains need to leave the hub. The top rows stay whole, so that the
 # rails of the hub and the strip remain joined.
-set head_top [expr {round(($head_y + $head_height + $macro_halo) * $dbu)}]
+set head_top [expr {[[[dict get $heads 0] getBBox] yMax] + round($macro_halo_y * $dbu)}]
 set rails_bottom [expr {round(($core_margin + $core_height - $strip_rail_rows * $row_height) * $dbu)}]
 set keepout_west [expr {round(($hub_x - $strip_keepout) * $dbu)}]
 set keepout_east [expr {round(($hub_x + $hub_width + $strip_keepout) * $dbu)}]
@@ -105,9 +130,10 @@ puts "floorplan: $cut strip rows cut for [format %.0f $strip_keepout] um either 
 
 # Cut rows at the heads and place taps
 # The halo covers each channel between heads whole, so rows remain only in the hub, the north
-# strip and the west channel.
+# strip, the west channel and the south margin. The rows of the south margin run under the heads
+# and hold the buffers of the heads' frame ports.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 
 # Place the pins in the hub's order: each head's stream below it, the quads below the hub and the
 # rest on the west edge

@@ -60,14 +60,18 @@ foreach inst [$block getInsts] {
 
 # Macro keep-outs: no row and no cell within the halo of a macro
 set halo [expr {round($macro_halo * $dbu) - 1}]
+set halo_y $halo
+if {[info exists macro_halo_y]} {
+  set halo_y [expr {round($macro_halo_y * $dbu) - 1}]
+}
 set intruders 0
 set row_intruders 0
 foreach macro $macros {
   set box [$macro getBBox]
   set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo_y}]
   set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo_y}]
   foreach cell $cells {
     set cell_box [$cell getBBox]
     if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {

@@ -1,0 +1,68 @@
+# Timing repair on the routed layout
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] spine.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Report the worst setup and hold slack under a label
+proc report_slack {label} {
+  puts [format "eco: %s setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps, tns %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+}
+
+# Time the routed layout on extracted wires
+# The constraints are read again on the extracted clock tree, so that the port budgets count
+# from the registers' mean arrival as sign-off reads it.
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics {*}$extract_args
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+report_slack before
+
+# Free the rows that the fillers hold
+remove_fillers
+
+# Balance the clock spine on the extracted wires, routing each step
+# Each step moves one delay cell at the spine's root and routes the nets that it touched.
+if {[info exists eco_spine_rounds]} {
+  set slow_corner [lindex $corners 0]
+  for {set round 0} {$round < $eco_spine_rounds} {incr round} {
+    lassign [register_means $slow_corner] top_mean head_mean
+    set lead [expr {$head_mean - $top_mean}]
+    puts [format "eco: %s top registers at %.1f ps, head registers at %.1f ps" $slow_corner $top_mean $head_mean]
+    if {abs($lead) < $spine_delay_step / 2.0} {
+      break
+    }
+    global_route -start_incremental
+    set touched [shift_spine $lead]
+    detailed_placement
+    foreach net $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    extract_parasitics {*}$extract_args
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+  }
+  report_slack balanced
+}
+
+# Repair setup, hold and limits, routing again after each round
+# Each round routes only what it changed, and a round that loses slack is taken back.
+repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args $extract_args
+report_slack after
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Save
+write_db $::env(OUT)/9_eco.odb
