@@ -27,7 +27,8 @@ remove_fillers
 
 # Balance the clock spine on the extracted wires, routing each step
 # Each step moves one delay cell at the spine's root and routes the nets that it touched.
-if {[info exists eco_spine_rounds]} {
+set shift_mode [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}]
+if {[info exists eco_spine_rounds] && !$shift_mode} {
   set slow_corner [lindex $corners 0]
   for {set round 0} {$round < $eco_spine_rounds} {incr round} {
     lassign [register_means $slow_corner] top_mean head_mean
@@ -54,9 +55,16 @@ if {[info exists eco_spine_rounds]} {
 }
 
 # Repair setup, hold and limits, routing again after each round
-# Each round routes only what it changed, and a round that loses slack is taken back.
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args $extract_args
+# Each round routes only what it changed, and a round that loses slack is taken back. In shift mode
+# only hold and removal are repaired: the flow's other stages hold the functional constraints,
+# where the resets are asynchronous and keep no hold check, while in shift mode the tester drives
+# them as synchronous inputs into the reset synchronizers.
+if {$shift_mode} {
+  repair_routed_timing -rounds 1 -hold_margin $hold_margin -extract_args $extract_args -skip_design
+} else {
+  repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args $extract_args
+}
 report_slack after
 
 # Fill the rows again and join the new cells to the supplies
@@ -65,4 +73,4 @@ global_connect
 check_placement -verbose
 
 # Save
-write_db $::env(OUT)/9_eco.odb
+write_db $::env(OUT)/$::env(STAGE).odb

@@ -41,10 +41,11 @@ $(TOP_FINAL)/%: LAYOUT_LEFS = $(abspath $(HEAD_ABSTRACT))/pg_head.lef
 $(TOP_FINAL)/%: LAYOUT_LIBS = $(abspath $(HEAD_ABSTRACT))/pg_head_%CORNER%.lib
 
 # Run one stage script on the previous stage's checkpoint
-# $(1) script, $(2) input, $(3) log name, $(4) corner, $(5) corners that repair sees together
+# $(1) script, $(2) input, $(3) stage name, $(4) corner, $(5) corners that repair sees together,
+# $(6) further settings of the session
 define run_layout
 	mkdir -p $(@D)/reports
-	DESIGN=$(LAYOUT_DESIGN) THREADS=$(LAYOUT_THREADS) CORNER=$(4) CORNERS="$(5)" \
+	$(6) STAGE=$(3) DESIGN=$(LAYOUT_DESIGN) THREADS=$(LAYOUT_THREADS) CORNER=$(4) CORNERS="$(5)" \
 	FLOW_IN=$(abspath $(2)) OUT=$(abspath $(@D)) SDC=$(abspath $(LAYOUT_SDC)) \
 	MACRO_LEFS="$(LAYOUT_LEFS)" MACRO_LIBS="$(LAYOUT_LIBS)" \
 	$(PNR) -exit $(abspath $(1)) > $(@D)/$(3).log 2>&1 || (tail -20 $(@D)/$(3).log; exit 1)
@@ -81,7 +82,7 @@ $(eval $(call stage_stamp,pg_head,$(HEAD_ABSTRACT),abstract,flow/abstract.tcl))
 .SECONDEXPANSION:
 .PRECIOUS: %/layout/1_floorplan.odb %/layout/2_grid.odb %/layout/3_scan.odb %/layout/4_global_place.odb \
     %/layout/5_place.odb %/layout/6_clock_tree.odb %/layout/7_global_route.odb %/layout/8_detail_route.odb \
-    %/layout/9_eco.odb
+    %/layout/9_eco.odb %/layout/10_eco_shift.odb
 
 $(HEAD_LAYOUT)/1_floorplan.odb: $(HEAD_NETLIST) $(HEAD_LAYOUT)/.sources/1_floorplan.sha
 	$(call run_layout,flow/head_floorplan.tcl,$<,1_floorplan,SS)
@@ -120,15 +121,19 @@ $(TOP_LAYOUT)/6_clock_tree.odb: $(TOP_LAYOUT)/5_place.odb $(TOP_LAYOUT)/.sources
 %/layout/9_eco.odb: %/layout/8_detail_route.odb %/layout/.sources/9_eco.sha
 	$(call run_layout,flow/eco.tcl,$<,9_eco,SS,$(REPAIR_CORNERS))
 
+# Hold and removal repair in shift mode, on the functional repair's result
+%/layout/10_eco_shift.odb: %/layout/9_eco.odb %/layout/.sources/9_eco.sha
+	$(call run_layout,flow/eco.tcl,$<,10_eco_shift,SS,$(REPAIR_CORNERS),SIGNOFF_MODE=shift)
+
 # Final layout, netlist and parasitics of the head
-$(HEAD_FINAL)/pg_head.def: $(HEAD_LAYOUT)/9_eco.odb $(HEAD_FINAL)/.sources/final.sha
+$(HEAD_FINAL)/pg_head.def: $(HEAD_LAYOUT)/10_eco_shift.odb $(HEAD_FINAL)/.sources/final.sha
 	$(call run_layout,flow/final.tcl,$<,final,SS,$(REPAIR_CORNERS))
 
 $(HEAD_FINAL)/pg_head.odb $(HEAD_FINAL)/pg_head.v: $(HEAD_FINAL)/pg_head.def
 	test -f $@
 
 # Final layout, netlist and parasitics of the top
-$(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/9_eco.odb $(TOP_FINAL)/.sources/final.sha
+$(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/10_eco_shift.odb $(TOP_FINAL)/.sources/final.sha
 	$(call run_layout,flow/final.tcl,$<,final,SS,$(REPAIR_CORNERS))
 
 $(TOP_FINAL)/miyakodori_pg.odb $(TOP_FINAL)/miyakodori_pg.v: $(TOP_FINAL)/miyakodori_pg.def

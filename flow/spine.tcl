@@ -1,12 +1,13 @@
 # Clock spine balance
 
-# Return the mean of early and late rising arrival at a pin, in one corner
+# Return the late rising arrival at a pin, in one corner
+# Sign-off counts the port budgets from the registers' late arrival, so the spine is balanced on it.
 proc rise_arrival {clock_name pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising arrival of $clock_name at $pin in $corner"
   }
-  return [expr {($early + $late) / 2.0}]
+  return $late
 }
 
 # Return the insertion delay to the registers that a head's view gives, at its smallest slew
