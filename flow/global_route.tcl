@@ -18,6 +18,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Buffer the test controls with their case analysis lifted
+# Held constant, their nets show repair no slew, and shift mode then drives thousands of
+# scan-enable pins through whatever buffers timing repair left on them. The SDC is read again
+# afterwards to restore the mode.
+if {[info exists case_ports]} {
+  unset_case_analysis [get_ports $case_ports]
+  repair_design
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repaired.rpt
