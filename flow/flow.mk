@@ -103,7 +103,7 @@ $(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/8_detail_route.odb flow/final.tcl 
 $(TOP_FINAL)/miyakodori_pg.odb $(TOP_FINAL)/miyakodori_pg.v: $(TOP_FINAL)/miyakodori_pg.def
 	test -f $@
 
-# GDS from the routed DEF and the cells' own layouts; the SRAMs have none and stay abstracts
+# GDS from the routed DEF and the cells' own layouts; the SRAMs have none and stay empty cells
 CELL_GDS = $(foreach flavor,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_EMPTY = fakeram*
 

@@ -45,6 +45,11 @@ for path in lef_paths:
             if len(words) >= 2 and words[0] == "MACRO":
                 macro_names.add(words[1])
 
+# Leave each macro without a layout as an empty cell
+# The DEF reader draws such a macro's LEF pins into its cell. The deck then reads them as metal,
+# and the SRAM's abstract puts some signal pins 24 nm from a supply pin on the same M4 track,
+# under the 40 nm end-to-end rule. An empty cell is a black box to sign-off, which draws its pins
+# itself and still checks the router's wires against them.
 replaced = 0
 kept = []
 missing = []
@@ -57,10 +62,11 @@ for cell in layout.each_cell():
         cell.copy_tree(library.cell(index))
         replaced += 1
     elif any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty_patterns):
+        cell.clear()
         kept.append(cell.name)
     else:
         missing.append(cell.name)
-print(f"gds: {replaced} cells from the libraries, {len(kept)} kept as abstracts ({' '.join(sorted(kept))})")
+print(f"gds: {replaced} cells from the libraries, {len(kept)} left empty ({' '.join(sorted(kept))})")
 if missing:
     print(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
     sys.exit(1)
