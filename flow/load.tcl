@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Settings of both levels, unless the level's own file sets them
 set bottom_layer M2
+set hold_setup_margin 0.0
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set physical_cells {TAPCELL_ASAP7_75t_* DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 source $flow_dir/$design.cfg
