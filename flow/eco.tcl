@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] spine.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Report the worst setup and hold slack under a label
 proc report_slack {label} {
@@ -14,12 +15,21 @@ proc report_slack {label} {
 }
 
 # Time the routed layout on extracted wires
-# The constraints are read again on the extracted clock tree, so that the port budgets count
-# from the registers' mean arrival as sign-off reads it.
+# The extraction is written out and read back for each corner, since only that annotates every
+# net, the spine's long runs included. The constraints are read again on the extracted clock
+# tree, so that the port budgets count from the registers' mean arrival as sign-off reads it.
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics {*}$extract_args
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+proc read_extraction {} {
+  global extract_args session_corners
+  extract_parasitics {*}$extract_args
+  write_spef $::env(OUT)/reports/$::env(STAGE).spef
+  foreach session_corner $session_corners {
+    read_spef -corner $session_corner $::env(OUT)/reports/$::env(STAGE).spef
+  }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+read_extraction
 report_slack before
 
 # Free the rows that the fillers hold
@@ -47,20 +57,62 @@ if {[info exists eco_spine_rounds] && !$shift_mode} {
     }
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-    extract_parasitics {*}$extract_args
-    read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
+    read_extraction
   }
   report_slack balanced
 }
 
 # Repair setup, hold and limits, routing again after each round
 # Each round routes only what it changed, and a round that loses slack is taken back. In shift mode
-# only hold and removal are repaired: the flow's other stages hold the functional constraints,
-# where the resets are asynchronous and keep no hold check, while in shift mode the tester drives
-# them as synchronous inputs into the reset synchronizers.
+# only removal at the reset synchronizers is mended, by delay cells ahead of their reset pins. The
+# other stages hold the functional constraints, where the resets are asynchronous and keep no hold
+# check, while in shift mode the tester drives them as synchronous inputs. Other hold paths of
+# shift mode are those of functional use, whose repair also times setup.
 if {$shift_mode} {
-  repair_routed_timing -rounds 1 -hold_margin $hold_margin -extract_args $extract_args -skip_design
+  set sync_pins {}
+  set sync_cells [get_cells -quiet $reset_sync_cells]
+  if {[llength $sync_cells] > 0} {
+    set sync_pins [get_pins -quiet -of_objects $sync_cells -filter "name == RESETN"]
+  }
+  for {set round 0} {$round < $eco_reset_rounds} {incr round} {
+    set short {}
+    foreach pin $sync_pins {
+      set slack [get_property $pin slack_min]
+      if {$slack < $hold_margin} {
+        dict lappend short [get_name [get_nets -of_objects $pin]] [list $pin $slack]
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    global_route -start_incremental
+    set touched {}
+    dict for {net_name entries} $short {
+      set pins [lmap entry $entries {lindex $entry 0}]
+      set worst [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+      set count [expr {int(ceil(($hold_margin - $worst) / $reset_delay_step))}]
+      lappend touched [$block findNet $net_name]
+      set sync_inst [$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]]
+      lassign [$sync_inst getLocation] x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $reset_delay_buffer -load_pins $pins -location $location \
+          -buffer_name reset_delay -net_name reset_delay
+        lappend touched [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+      }
+      puts [format "eco: %d delay cells ahead of %d reset synchronizer pins on %s, worst removal slack %.1f ps" \
+        $count [llength $pins] $net_name $worst]
+    }
+    detailed_placement
+    foreach net $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    read_extraction
+  }
 } else {
   repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extract_args

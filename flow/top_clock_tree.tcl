@@ -156,9 +156,11 @@ foreach corner $corners {
 close $report
 report_clock_skew >> $::env(OUT)/reports/clock_arrival.txt
 
-# Repair setup, then hold at every corner
+# Repair setup
+# Hold waits for the global routes. On the estimates of this stage the paths between the heads
+# and the hub took hold buffers that the extracted layout did not need (up to 18 on a path, with
+# 170 ps of hold to spare at FF), and setup then paid for them.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -171,7 +173,7 @@ report_tns >> $::env(OUT)/reports/clock_timing.txt
 report_checks -path_delay max -group_path_count 5 >> $::env(OUT)/reports/clock_timing.txt
 report_checks -path_delay min -group_path_count 5 >> $::env(OUT)/reports/clock_timing.txt
 report_design_area
-puts [format "clock: setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps" \
+puts [format "clock: setup worst slack %.1f ps, tns %.1f ps; hold worst slack %.1f ps before repair" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
