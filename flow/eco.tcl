@@ -78,7 +78,7 @@ if {$shift_mode} {
     set short {}
     foreach pin $sync_pins {
       set slack [get_property $pin slack_min]
-      if {$slack < $hold_margin} {
+      if {$slack < $reset_removal_margin} {
         dict lappend short [get_name [get_nets -of_objects $pin]] [list $pin $slack]
       }
     }
@@ -90,7 +90,7 @@ if {$shift_mode} {
     dict for {net_name entries} $short {
       set pins [lmap entry $entries {lindex $entry 0}]
       set worst [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
-      set count [expr {int(ceil(($hold_margin - $worst) / $reset_delay_step))}]
+      set count [expr {int(ceil(($reset_removal_margin - $worst) / $reset_delay_step))}]
       lappend touched [$block findNet $net_name]
       set sync_inst [$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]]
       lassign [$sync_inst getLocation] x y

@@ -182,3 +182,11 @@ head-layout: $(HEAD_FINAL)/pg_head.gds $(HEAD_ABSTRACT)/pg_head.lef \
     $(HEAD_LAYOUT)/placed.png $(HEAD_LAYOUT)/floorplan_check.txt
 top-layout: $(TOP_FINAL)/miyakodori_pg.gds $(TOP_LAYOUT)/placed.png $(TOP_LAYOUT)/floorplan_check.txt
 layout: head-layout top-layout
+
+# Pictures of the routed levels for the documents, committed in runs/pictures
+.PHONY: pictures
+pictures: runs/pictures/pg_head_routed.png runs/pictures/miyakodori_pg_routed.png
+runs/pictures/pg_head_routed.png: PICTURE_SIZE = -rd width=300 -rd height=850
+runs/pictures/miyakodori_pg_routed.png: PICTURE_SIZE = -rd width=900 -rd height=310
+runs/pictures/%_routed.png: build/%/final/%.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds=$(abspath $<) -rd png=$(abspath $@) $(PICTURE_SIZE)

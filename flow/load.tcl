@@ -7,6 +7,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Settings of both levels, unless the level's own file sets them
 set bottom_layer M2
 set hold_setup_margin 0.0
+set eco_rounds 3
+set eco_reset_rounds 3
+set reset_sync_cells {*reset_sync*}
+set reset_delay_buffer BUFx2_ASAP7_75t_L
+set reset_delay_step 12.0
+# Sign-off read removal at the reset synchronizers 7 ps worse than the flow at FF.
+set reset_removal_margin 20.0
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set physical_cells {TAPCELL_ASAP7_75t_* DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 source $flow_dir/$design.cfg

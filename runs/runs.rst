@@ -128,3 +128,33 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 282,970 (die)
      - 006
+   * - M5 straps at 1.8 um, scan-enable tree, macros as empty cells
+     - head
+     - GDS, views, full sign-off
+     - +5.1 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 28,695 (die)
+     - 007
+   * - Clock spine, routed-layout repair
+     - top
+     - GDS, sign-off slack
+     - -56.4 (flow), -40.3 (sign-off)
+     - -0.40
+     - +9.0 (flow), -6.4 (sign-off)
+     - 0
+     - 0
+     - 282,955 (die)
+     - 008
+   * - Hold repaired from the global routes on
+     - top
+     - GDS, sign-off slack
+     - -15.6 (flow), -4.1 (sign-off)
+     - -0.10
+     - -14.9 (flow), -28.9 (sign-off)
+     - 0
+     - 0
+     - 282,955 (die)
+     - 008
