@@ -55,6 +55,17 @@ if {$top_spef ne "none"} {
 set ::env(SIGNOFF_MODE) func
 read_sdc [setting FLAT_SDC]
 
+# Restate the scan segments' exception through the heads' scan inputs
+# The top's constraints end it at the heads' scan_in pins, which are leaf pins of the hardened
+# heads there and hierarchical pins here, where the paths run on to the first flop of each chain.
+proc cut_scan_segments {} {
+  set scan_inputs [get_pins -quiet -hierarchical u_head_*/scan_in*]
+  if {[llength $scan_inputs] > 0} {
+    set_false_path -through $scan_inputs
+  }
+}
+cut_scan_segments
+
 # Propagate the clocks through every tree that is built
 # A placed top has no tree of its own, and its clock ports would drive every sink of the chip
 # unbuffered. Each head's tree then gets a clock of its own at its root, with the core clock's
@@ -67,6 +78,7 @@ if {[setting FLAT_TREES all] eq "all"} {
   # Read the constraints again, so that the port budgets count from the built trees' mean arrival
   set ::clock_tree_built 1
   read_sdc [setting FLAT_SDC]
+  cut_scan_segments
   set_propagated_clock [all_clocks]
 } else {
   set core_clock [get_clocks core_clk]
