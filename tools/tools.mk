@@ -13,5 +13,8 @@ SYNTH_EFFORT ?= medium
 # SLVT cells count this share larger than their LVT twins
 SYNTH_LEAK_PRICE ?= 0.1
 
+# The routed-layout repair stage takes its repair from this hook
+export ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
+
 # Elaboration against the run-time libraries, for the setup step
 ELABORATE = sh tools/elaborate.sh
