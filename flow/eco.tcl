@@ -63,7 +63,7 @@ if {[info exists eco_spine_rounds] && !$shift_mode} {
 }
 
 # Repair setup, hold and limits, routing again after each round
-# Each round routes only what it changed, and a round that loses slack is taken back. In shift mode
+# The repair comes from a hook of the tool setup, since each layout tool has its own. In shift mode
 # only removal at the reset synchronizers is mended, by delay cells ahead of their reset pins. The
 # other stages hold the functional constraints, where the resets are asynchronous and keep no hold
 # check, while in shift mode the tester drives them as synchronous inputs. Other hold paths of
@@ -114,8 +114,8 @@ if {$shift_mode} {
     read_extraction
   }
 } else {
-  repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extract_args
+  source $::env(ROUTED_REPAIR_HOOK)
+  repair_routed_layout $eco_rounds $setup_margin $hold_margin $extract_args
 }
 report_slack after
 

@@ -65,11 +65,11 @@ $(2)/.sources/$(3).sha: FORCE
 endef
 HEAD_STAGES := 1_floorplan:flow/head_floorplan.tcl 2_grid:flow/grid.tcl 3_scan:flow/scan_swap.tcl \
     4_global_place:flow/global_place.tcl 5_place:flow/place.tcl 6_clock_tree:flow/clock_tree.tcl \
-    7_global_route:flow/global_route.tcl 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl \
+    7_global_route:flow/global_route.tcl 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK) \
     floorplan_check:scripts/check_floorplan.tcl
 TOP_STAGES := 1_floorplan:flow/top_floorplan.tcl,flow/pin_order.tcl 2_grid:flow/grid.tcl 3_scan:flow/scan_swap.tcl \
-    4_global_place:flow/global_place.tcl 5_place:flow/place.tcl 6_clock_tree:flow/top_clock_tree.tcl \
-    7_global_route:flow/global_route.tcl 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl \
+    4_global_place:flow/global_place.tcl 5_place:flow/place.tcl 6_clock_tree:flow/top_clock_tree.tcl,flow/spine.tcl \
+    7_global_route:flow/global_route.tcl 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK) \
     floorplan_check:scripts/check_floorplan.tcl
 $(foreach stage,$(HEAD_STAGES),$(eval $(call stage_stamp,pg_head,$(HEAD_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_stamp,miyakodori_pg,$(TOP_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
