@@ -86,7 +86,7 @@ foreach macro $macros {
   }
 }
 judge [expr {$intruders == 0 && $row_intruders == 0}] \
-  "keep-out of $macro_halo um around [llength $macros] macros: $intruders cells and $row_intruders rows inside"
+  "keep-out of $macro_halo um beside and [expr {[info exists macro_halo_y] ? $macro_halo_y : $macro_halo}] um above and below [llength $macros] macros: $intruders cells and $row_intruders rows inside"
 
 # Macro placement of the head
 if {$design eq "pg_head"} {
