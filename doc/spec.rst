@@ -209,6 +209,15 @@ strip, with taps of equal delay to each head's clock pin and to the hub. Inside
 a head, the macros' clock arrives earlier than that of the registers that drive
 them by about their 50 ps hold time, so their inputs need few hold buffers.
 
+Repeaters no more than 110 um apart carry the spine along the north strip's top
+row to a root beside the hub. From the root, halves of equal wire length and
+buffer count reach each head's clock pin, and a tap beside them feeds the tree
+of the top's own registers. Delay cells at the root put the top's registers
+level with the heads' registers, whose arrival is that at the head's clock pin
+plus the insertion delay of the head's slow view. The balance compares late
+arrivals, from which the port budgets count, and is made once on estimated
+wires and again on the extracted layout.
+
 Both resets are asserted asynchronously and released through a synchronizer at
 the west edge. All other registers use synchronous resets, because ASAP7's scan
 flops have no asynchronous reset.

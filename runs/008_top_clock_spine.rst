@@ -111,3 +111,38 @@ Port buffers
 The rows of the south margin now run under the heads, and the 280 ``frame_*``
 ports get buffers there. The heads are moved onto the routing tracks at the
 floorplan, before the rows are cut, so that the rows keep clear of them.
+
+Sign-off and flat timing of the last layout
+-------------------------------------------
+
+A sign-off run of the routed top with ``--only slack,clocks,electrical``
+(23.7 minutes) passed clocks and electrical, which closed their rows. Slack
+failed only on ``frame_ready`` into the heads, in both modes, and on removal at
+the core reset synchronizer in shift mode by 1 ps at FF, after which the delay
+cells aim at 20 ps of removal slack.
+
+::
+
+    fail setup/func/SS: -0.004089 ns (at least 0), frame_ready[7] to u_head_7/frame_ready; 4 of 30533 endpoints miss
+    fail hold/func/FF: -0.028903 ns (at least 0), frame_ready[4] to u_head_4/frame_ready; 8 of 30531 endpoints miss
+    fail removal/shift/FF: -0.000951 ns (at least 0), core_rst_n to u_core_reset_sync.stage_1$_DFF_PN0_/RESETN; 3 of 6 endpoints miss
+
+On ``frame_ready`` the specification's budgets leave a window of 50 ps: 300 ps
+outside the top and 350 ps inside the head, in a 740.7 ps cycle. The top's
+input buffer takes about 17 ps of it, and on-chip variation takes the rest and
+more, because the reference register on the hub's tree and each head's
+registers share the clock only up to the spine's root. The heads' branches are
+mostly wire and the hub's tree mostly cells, so a balance at SS leaves the heads
+about 50 ps late at FF, where hold fails. Setup and hold together miss by 33 ps
+at sign-off, so no balance of the spine can mend both. The item stays open in
+``signoff/pending``.
+
+Flat timing of the top with the eight routed heads (``make flat-timing``, SS and
+FF in sessions of their own) first reported -92.6 ps of setup on the scan
+segments from each head's lockup latch into the next head. The top's
+constraints cut those segments at the heads' scan inputs, which are hierarchical
+pins in the flat netlist, so the flat script now restates the cut through them.
+It then reads -19.0 ps of setup at SS and -9.3 ps of hold at FF, both on
+``frame_ready`` into the heads. Inside ``u_head_0`` it reads -15.9 ps of setup
+on ``u_trajectory`` (from ``next_y`` to ``run_top``), which the head's own
+sign-off run times at +5.1 ps or better. That gap was not traced.
