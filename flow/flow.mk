@@ -186,7 +186,10 @@ layout: head-layout top-layout
 # Pictures of the routed levels for the documents, committed in runs/pictures
 .PHONY: pictures
 pictures: runs/pictures/pg_head_routed.png runs/pictures/miyakodori_pg_routed.png
-runs/pictures/pg_head_routed.png: PICTURE_SIZE = -rd width=300 -rd height=850
-runs/pictures/miyakodori_pg_routed.png: PICTURE_SIZE = -rd width=900 -rd height=310
-runs/pictures/%_routed.png: build/%/final/%.gds scripts/gds_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds=$(abspath $<) -rd png=$(abspath $@) $(PICTURE_SIZE)
+define picture_rule
+runs/pictures/$(1)_routed.png: build/$(1)/final/$(1).gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds=$$(abspath $$<) -rd png=$$(abspath $$@) \
+	    -rd width=$(2) -rd height=$(3)
+endef
+$(eval $(call picture_rule,pg_head,300,850))
+$(eval $(call picture_rule,miyakodori_pg,900,310))
