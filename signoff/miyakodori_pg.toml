@@ -43,10 +43,10 @@ lib = { slow = "build/pg_head/abstract/pg_head_SS.lib", typical = "build/pg_head
 
 # Scan is stitched by the layout flow
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_head_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps flops for scan flops and stitches the chains; the RTL ties scan_out and leaves scan_in unread"
+reason = "the layout flow swaps flops for scan flops and stitches the chains through the top's own flops and lockup latches into head 0's scan inputs; the RTL ties scan_out and wires scan_in straight to head 0, whose scan inputs reach only the scan input of each chain's first flop"
 
 # Crossings of the bridge between fabric_clk and core_clk
 [[crossing]]
@@ -83,257 +83,268 @@ reason = "the answer is held from its toggle on, and the fabric half takes it on
 
 # Power from the bumps
 #
-# Each rail's bumps stand on its own M9 straps, on every second strap of the net (43.2 um apart)
-# and in rows 50 um apart, VSS offset from VDD by half a pitch each way. A bump feeds the grid
-# at three points along its strap across the 16 um pad, never over the whole strap. The points
-# follow the top's M9 straps (1.6 um wide, pairs every 21.6 um from the core's west edge) and a
-# die of 897.5 x 320.2 um, so they move with the floorplan.
+# Each rail's bumps stand on its own M9 straps, on every second strap of the net, and in rows
+# 50 um apart, VSS offset from VDD by about half a pitch each way. A bump feeds the grid at three
+# points along its strap across the 16 um pad, never over the whole strap. The points below are
+# written by scripts/bump_sources.py from the routed top's DEF, so they follow the straps when
+# the floorplan moves them.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 27.48, 19.0], ["M9", 27.48, 25.0], ["M9", 27.48, 31.0],
-  ["M9", 27.48, 69.0], ["M9", 27.48, 75.0], ["M9", 27.48, 81.0],
-  ["M9", 27.48, 119.0], ["M9", 27.48, 125.0], ["M9", 27.48, 131.0],
-  ["M9", 27.48, 169.0], ["M9", 27.48, 175.0], ["M9", 27.48, 181.0],
-  ["M9", 27.48, 219.0], ["M9", 27.48, 225.0], ["M9", 27.48, 231.0],
-  ["M9", 27.48, 269.0], ["M9", 27.48, 275.0], ["M9", 27.48, 281.0],
-  ["M9", 70.68, 19.0], ["M9", 70.68, 25.0], ["M9", 70.68, 31.0],
-  ["M9", 70.68, 69.0], ["M9", 70.68, 75.0], ["M9", 70.68, 81.0],
-  ["M9", 70.68, 119.0], ["M9", 70.68, 125.0], ["M9", 70.68, 131.0],
-  ["M9", 70.68, 169.0], ["M9", 70.68, 175.0], ["M9", 70.68, 181.0],
-  ["M9", 70.68, 219.0], ["M9", 70.68, 225.0], ["M9", 70.68, 231.0],
-  ["M9", 70.68, 269.0], ["M9", 70.68, 275.0], ["M9", 70.68, 281.0],
-  ["M9", 113.88, 19.0], ["M9", 113.88, 25.0], ["M9", 113.88, 31.0],
-  ["M9", 113.88, 69.0], ["M9", 113.88, 75.0], ["M9", 113.88, 81.0],
-  ["M9", 113.88, 119.0], ["M9", 113.88, 125.0], ["M9", 113.88, 131.0],
-  ["M9", 113.88, 169.0], ["M9", 113.88, 175.0], ["M9", 113.88, 181.0],
-  ["M9", 113.88, 219.0], ["M9", 113.88, 225.0], ["M9", 113.88, 231.0],
-  ["M9", 113.88, 269.0], ["M9", 113.88, 275.0], ["M9", 113.88, 281.0],
-  ["M9", 157.08, 19.0], ["M9", 157.08, 25.0], ["M9", 157.08, 31.0],
-  ["M9", 157.08, 69.0], ["M9", 157.08, 75.0], ["M9", 157.08, 81.0],
-  ["M9", 157.08, 119.0], ["M9", 157.08, 125.0], ["M9", 157.08, 131.0],
-  ["M9", 157.08, 169.0], ["M9", 157.08, 175.0], ["M9", 157.08, 181.0],
-  ["M9", 157.08, 219.0], ["M9", 157.08, 225.0], ["M9", 157.08, 231.0],
-  ["M9", 157.08, 269.0], ["M9", 157.08, 275.0], ["M9", 157.08, 281.0],
-  ["M9", 200.28, 19.0], ["M9", 200.28, 25.0], ["M9", 200.28, 31.0],
-  ["M9", 200.28, 69.0], ["M9", 200.28, 75.0], ["M9", 200.28, 81.0],
-  ["M9", 200.28, 119.0], ["M9", 200.28, 125.0], ["M9", 200.28, 131.0],
-  ["M9", 200.28, 169.0], ["M9", 200.28, 175.0], ["M9", 200.28, 181.0],
-  ["M9", 200.28, 219.0], ["M9", 200.28, 225.0], ["M9", 200.28, 231.0],
-  ["M9", 200.28, 269.0], ["M9", 200.28, 275.0], ["M9", 200.28, 281.0],
-  ["M9", 243.48, 19.0], ["M9", 243.48, 25.0], ["M9", 243.48, 31.0],
-  ["M9", 243.48, 69.0], ["M9", 243.48, 75.0], ["M9", 243.48, 81.0],
-  ["M9", 243.48, 119.0], ["M9", 243.48, 125.0], ["M9", 243.48, 131.0],
-  ["M9", 243.48, 169.0], ["M9", 243.48, 175.0], ["M9", 243.48, 181.0],
-  ["M9", 243.48, 219.0], ["M9", 243.48, 225.0], ["M9", 243.48, 231.0],
-  ["M9", 243.48, 269.0], ["M9", 243.48, 275.0], ["M9", 243.48, 281.0],
-  ["M9", 286.68, 19.0], ["M9", 286.68, 25.0], ["M9", 286.68, 31.0],
-  ["M9", 286.68, 69.0], ["M9", 286.68, 75.0], ["M9", 286.68, 81.0],
-  ["M9", 286.68, 119.0], ["M9", 286.68, 125.0], ["M9", 286.68, 131.0],
-  ["M9", 286.68, 169.0], ["M9", 286.68, 175.0], ["M9", 286.68, 181.0],
-  ["M9", 286.68, 219.0], ["M9", 286.68, 225.0], ["M9", 286.68, 231.0],
-  ["M9", 286.68, 269.0], ["M9", 286.68, 275.0], ["M9", 286.68, 281.0],
-  ["M9", 329.88, 19.0], ["M9", 329.88, 25.0], ["M9", 329.88, 31.0],
-  ["M9", 329.88, 69.0], ["M9", 329.88, 75.0], ["M9", 329.88, 81.0],
-  ["M9", 329.88, 119.0], ["M9", 329.88, 125.0], ["M9", 329.88, 131.0],
-  ["M9", 329.88, 169.0], ["M9", 329.88, 175.0], ["M9", 329.88, 181.0],
-  ["M9", 329.88, 219.0], ["M9", 329.88, 225.0], ["M9", 329.88, 231.0],
-  ["M9", 329.88, 269.0], ["M9", 329.88, 275.0], ["M9", 329.88, 281.0],
-  ["M9", 373.08, 19.0], ["M9", 373.08, 25.0], ["M9", 373.08, 31.0],
-  ["M9", 373.08, 69.0], ["M9", 373.08, 75.0], ["M9", 373.08, 81.0],
-  ["M9", 373.08, 119.0], ["M9", 373.08, 125.0], ["M9", 373.08, 131.0],
-  ["M9", 373.08, 169.0], ["M9", 373.08, 175.0], ["M9", 373.08, 181.0],
-  ["M9", 373.08, 219.0], ["M9", 373.08, 225.0], ["M9", 373.08, 231.0],
-  ["M9", 373.08, 269.0], ["M9", 373.08, 275.0], ["M9", 373.08, 281.0],
-  ["M9", 416.28, 19.0], ["M9", 416.28, 25.0], ["M9", 416.28, 31.0],
-  ["M9", 416.28, 69.0], ["M9", 416.28, 75.0], ["M9", 416.28, 81.0],
-  ["M9", 416.28, 119.0], ["M9", 416.28, 125.0], ["M9", 416.28, 131.0],
-  ["M9", 416.28, 169.0], ["M9", 416.28, 175.0], ["M9", 416.28, 181.0],
-  ["M9", 416.28, 219.0], ["M9", 416.28, 225.0], ["M9", 416.28, 231.0],
-  ["M9", 416.28, 269.0], ["M9", 416.28, 275.0], ["M9", 416.28, 281.0],
-  ["M9", 459.48, 19.0], ["M9", 459.48, 25.0], ["M9", 459.48, 31.0],
-  ["M9", 459.48, 69.0], ["M9", 459.48, 75.0], ["M9", 459.48, 81.0],
-  ["M9", 459.48, 119.0], ["M9", 459.48, 125.0], ["M9", 459.48, 131.0],
-  ["M9", 459.48, 169.0], ["M9", 459.48, 175.0], ["M9", 459.48, 181.0],
-  ["M9", 459.48, 219.0], ["M9", 459.48, 225.0], ["M9", 459.48, 231.0],
-  ["M9", 459.48, 269.0], ["M9", 459.48, 275.0], ["M9", 459.48, 281.0],
-  ["M9", 502.68, 19.0], ["M9", 502.68, 25.0], ["M9", 502.68, 31.0],
-  ["M9", 502.68, 69.0], ["M9", 502.68, 75.0], ["M9", 502.68, 81.0],
-  ["M9", 502.68, 119.0], ["M9", 502.68, 125.0], ["M9", 502.68, 131.0],
-  ["M9", 502.68, 169.0], ["M9", 502.68, 175.0], ["M9", 502.68, 181.0],
-  ["M9", 502.68, 219.0], ["M9", 502.68, 225.0], ["M9", 502.68, 231.0],
-  ["M9", 502.68, 269.0], ["M9", 502.68, 275.0], ["M9", 502.68, 281.0],
-  ["M9", 545.88, 19.0], ["M9", 545.88, 25.0], ["M9", 545.88, 31.0],
-  ["M9", 545.88, 69.0], ["M9", 545.88, 75.0], ["M9", 545.88, 81.0],
-  ["M9", 545.88, 119.0], ["M9", 545.88, 125.0], ["M9", 545.88, 131.0],
-  ["M9", 545.88, 169.0], ["M9", 545.88, 175.0], ["M9", 545.88, 181.0],
-  ["M9", 545.88, 219.0], ["M9", 545.88, 225.0], ["M9", 545.88, 231.0],
-  ["M9", 545.88, 269.0], ["M9", 545.88, 275.0], ["M9", 545.88, 281.0],
-  ["M9", 589.08, 19.0], ["M9", 589.08, 25.0], ["M9", 589.08, 31.0],
-  ["M9", 589.08, 69.0], ["M9", 589.08, 75.0], ["M9", 589.08, 81.0],
-  ["M9", 589.08, 119.0], ["M9", 589.08, 125.0], ["M9", 589.08, 131.0],
-  ["M9", 589.08, 169.0], ["M9", 589.08, 175.0], ["M9", 589.08, 181.0],
-  ["M9", 589.08, 219.0], ["M9", 589.08, 225.0], ["M9", 589.08, 231.0],
-  ["M9", 589.08, 269.0], ["M9", 589.08, 275.0], ["M9", 589.08, 281.0],
-  ["M9", 632.28, 19.0], ["M9", 632.28, 25.0], ["M9", 632.28, 31.0],
-  ["M9", 632.28, 69.0], ["M9", 632.28, 75.0], ["M9", 632.28, 81.0],
-  ["M9", 632.28, 119.0], ["M9", 632.28, 125.0], ["M9", 632.28, 131.0],
-  ["M9", 632.28, 169.0], ["M9", 632.28, 175.0], ["M9", 632.28, 181.0],
-  ["M9", 632.28, 219.0], ["M9", 632.28, 225.0], ["M9", 632.28, 231.0],
-  ["M9", 632.28, 269.0], ["M9", 632.28, 275.0], ["M9", 632.28, 281.0],
-  ["M9", 675.48, 19.0], ["M9", 675.48, 25.0], ["M9", 675.48, 31.0],
-  ["M9", 675.48, 69.0], ["M9", 675.48, 75.0], ["M9", 675.48, 81.0],
-  ["M9", 675.48, 119.0], ["M9", 675.48, 125.0], ["M9", 675.48, 131.0],
-  ["M9", 675.48, 169.0], ["M9", 675.48, 175.0], ["M9", 675.48, 181.0],
-  ["M9", 675.48, 219.0], ["M9", 675.48, 225.0], ["M9", 675.48, 231.0],
-  ["M9", 675.48, 269.0], ["M9", 675.48, 275.0], ["M9", 675.48, 281.0],
-  ["M9", 718.68, 19.0], ["M9", 718.68, 25.0], ["M9", 718.68, 31.0],
-  ["M9", 718.68, 69.0], ["M9", 718.68, 75.0], ["M9", 718.68, 81.0],
-  ["M9", 718.68, 119.0], ["M9", 718.68, 125.0], ["M9", 718.68, 131.0],
-  ["M9", 718.68, 169.0], ["M9", 718.68, 175.0], ["M9", 718.68, 181.0],
-  ["M9", 718.68, 219.0], ["M9", 718.68, 225.0], ["M9", 718.68, 231.0],
-  ["M9", 718.68, 269.0], ["M9", 718.68, 275.0], ["M9", 718.68, 281.0],
-  ["M9", 761.88, 19.0], ["M9", 761.88, 25.0], ["M9", 761.88, 31.0],
-  ["M9", 761.88, 69.0], ["M9", 761.88, 75.0], ["M9", 761.88, 81.0],
-  ["M9", 761.88, 119.0], ["M9", 761.88, 125.0], ["M9", 761.88, 131.0],
-  ["M9", 761.88, 169.0], ["M9", 761.88, 175.0], ["M9", 761.88, 181.0],
-  ["M9", 761.88, 219.0], ["M9", 761.88, 225.0], ["M9", 761.88, 231.0],
-  ["M9", 761.88, 269.0], ["M9", 761.88, 275.0], ["M9", 761.88, 281.0],
-  ["M9", 805.08, 19.0], ["M9", 805.08, 25.0], ["M9", 805.08, 31.0],
-  ["M9", 805.08, 69.0], ["M9", 805.08, 75.0], ["M9", 805.08, 81.0],
-  ["M9", 805.08, 119.0], ["M9", 805.08, 125.0], ["M9", 805.08, 131.0],
-  ["M9", 805.08, 169.0], ["M9", 805.08, 175.0], ["M9", 805.08, 181.0],
-  ["M9", 805.08, 219.0], ["M9", 805.08, 225.0], ["M9", 805.08, 231.0],
-  ["M9", 805.08, 269.0], ["M9", 805.08, 275.0], ["M9", 805.08, 281.0],
-  ["M9", 848.28, 19.0], ["M9", 848.28, 25.0], ["M9", 848.28, 31.0],
-  ["M9", 848.28, 69.0], ["M9", 848.28, 75.0], ["M9", 848.28, 81.0],
-  ["M9", 848.28, 119.0], ["M9", 848.28, 125.0], ["M9", 848.28, 131.0],
-  ["M9", 848.28, 169.0], ["M9", 848.28, 175.0], ["M9", 848.28, 181.0],
-  ["M9", 848.28, 219.0], ["M9", 848.28, 225.0], ["M9", 848.28, 231.0],
-  ["M9", 848.28, 269.0], ["M9", 848.28, 275.0], ["M9", 848.28, 281.0],
+  ["M9", 29.88, 19.0], ["M9", 29.88, 25.0], ["M9", 29.88, 31.0],
+  ["M9", 29.88, 69.0], ["M9", 29.88, 75.0], ["M9", 29.88, 81.0],
+  ["M9", 29.88, 119.0], ["M9", 29.88, 125.0], ["M9", 29.88, 131.0],
+  ["M9", 29.88, 169.0], ["M9", 29.88, 175.0], ["M9", 29.88, 181.0],
+  ["M9", 29.88, 219.0], ["M9", 29.88, 225.0], ["M9", 29.88, 231.0],
+  ["M9", 29.88, 269.0], ["M9", 29.88, 275.0], ["M9", 29.88, 281.0],
+  ["M9", 73.08, 19.0], ["M9", 73.08, 25.0], ["M9", 73.08, 31.0],
+  ["M9", 73.08, 69.0], ["M9", 73.08, 75.0], ["M9", 73.08, 81.0],
+  ["M9", 73.08, 119.0], ["M9", 73.08, 125.0], ["M9", 73.08, 131.0],
+  ["M9", 73.08, 169.0], ["M9", 73.08, 175.0], ["M9", 73.08, 181.0],
+  ["M9", 73.08, 219.0], ["M9", 73.08, 225.0], ["M9", 73.08, 231.0],
+  ["M9", 73.08, 269.0], ["M9", 73.08, 275.0], ["M9", 73.08, 281.0],
+  ["M9", 116.28, 19.0], ["M9", 116.28, 25.0], ["M9", 116.28, 31.0],
+  ["M9", 116.28, 69.0], ["M9", 116.28, 75.0], ["M9", 116.28, 81.0],
+  ["M9", 116.28, 119.0], ["M9", 116.28, 125.0], ["M9", 116.28, 131.0],
+  ["M9", 116.28, 169.0], ["M9", 116.28, 175.0], ["M9", 116.28, 181.0],
+  ["M9", 116.28, 219.0], ["M9", 116.28, 225.0], ["M9", 116.28, 231.0],
+  ["M9", 116.28, 269.0], ["M9", 116.28, 275.0], ["M9", 116.28, 281.0],
+  ["M9", 159.48, 19.0], ["M9", 159.48, 25.0], ["M9", 159.48, 31.0],
+  ["M9", 159.48, 69.0], ["M9", 159.48, 75.0], ["M9", 159.48, 81.0],
+  ["M9", 159.48, 119.0], ["M9", 159.48, 125.0], ["M9", 159.48, 131.0],
+  ["M9", 159.48, 169.0], ["M9", 159.48, 175.0], ["M9", 159.48, 181.0],
+  ["M9", 159.48, 219.0], ["M9", 159.48, 225.0], ["M9", 159.48, 231.0],
+  ["M9", 159.48, 269.0], ["M9", 159.48, 275.0], ["M9", 159.48, 281.0],
+  ["M9", 202.68, 19.0], ["M9", 202.68, 25.0], ["M9", 202.68, 31.0],
+  ["M9", 202.68, 69.0], ["M9", 202.68, 75.0], ["M9", 202.68, 81.0],
+  ["M9", 202.68, 119.0], ["M9", 202.68, 125.0], ["M9", 202.68, 131.0],
+  ["M9", 202.68, 169.0], ["M9", 202.68, 175.0], ["M9", 202.68, 181.0],
+  ["M9", 202.68, 219.0], ["M9", 202.68, 225.0], ["M9", 202.68, 231.0],
+  ["M9", 202.68, 269.0], ["M9", 202.68, 275.0], ["M9", 202.68, 281.0],
+  ["M9", 245.88, 19.0], ["M9", 245.88, 25.0], ["M9", 245.88, 31.0],
+  ["M9", 245.88, 69.0], ["M9", 245.88, 75.0], ["M9", 245.88, 81.0],
+  ["M9", 245.88, 119.0], ["M9", 245.88, 125.0], ["M9", 245.88, 131.0],
+  ["M9", 245.88, 169.0], ["M9", 245.88, 175.0], ["M9", 245.88, 181.0],
+  ["M9", 245.88, 219.0], ["M9", 245.88, 225.0], ["M9", 245.88, 231.0],
+  ["M9", 245.88, 269.0], ["M9", 245.88, 275.0], ["M9", 245.88, 281.0],
+  ["M9", 289.08, 19.0], ["M9", 289.08, 25.0], ["M9", 289.08, 31.0],
+  ["M9", 289.08, 69.0], ["M9", 289.08, 75.0], ["M9", 289.08, 81.0],
+  ["M9", 289.08, 119.0], ["M9", 289.08, 125.0], ["M9", 289.08, 131.0],
+  ["M9", 289.08, 169.0], ["M9", 289.08, 175.0], ["M9", 289.08, 181.0],
+  ["M9", 289.08, 219.0], ["M9", 289.08, 225.0], ["M9", 289.08, 231.0],
+  ["M9", 289.08, 269.0], ["M9", 289.08, 275.0], ["M9", 289.08, 281.0],
+  ["M9", 332.28, 19.0], ["M9", 332.28, 25.0], ["M9", 332.28, 31.0],
+  ["M9", 332.28, 69.0], ["M9", 332.28, 75.0], ["M9", 332.28, 81.0],
+  ["M9", 332.28, 119.0], ["M9", 332.28, 125.0], ["M9", 332.28, 131.0],
+  ["M9", 332.28, 169.0], ["M9", 332.28, 175.0], ["M9", 332.28, 181.0],
+  ["M9", 332.28, 219.0], ["M9", 332.28, 225.0], ["M9", 332.28, 231.0],
+  ["M9", 332.28, 269.0], ["M9", 332.28, 275.0], ["M9", 332.28, 281.0],
+  ["M9", 375.48, 19.0], ["M9", 375.48, 25.0], ["M9", 375.48, 31.0],
+  ["M9", 375.48, 69.0], ["M9", 375.48, 75.0], ["M9", 375.48, 81.0],
+  ["M9", 375.48, 119.0], ["M9", 375.48, 125.0], ["M9", 375.48, 131.0],
+  ["M9", 375.48, 169.0], ["M9", 375.48, 175.0], ["M9", 375.48, 181.0],
+  ["M9", 375.48, 219.0], ["M9", 375.48, 225.0], ["M9", 375.48, 231.0],
+  ["M9", 375.48, 269.0], ["M9", 375.48, 275.0], ["M9", 375.48, 281.0],
+  ["M9", 418.68, 19.0], ["M9", 418.68, 25.0], ["M9", 418.68, 31.0],
+  ["M9", 418.68, 69.0], ["M9", 418.68, 75.0], ["M9", 418.68, 81.0],
+  ["M9", 418.68, 119.0], ["M9", 418.68, 125.0], ["M9", 418.68, 131.0],
+  ["M9", 418.68, 169.0], ["M9", 418.68, 175.0], ["M9", 418.68, 181.0],
+  ["M9", 418.68, 219.0], ["M9", 418.68, 225.0], ["M9", 418.68, 231.0],
+  ["M9", 418.68, 269.0], ["M9", 418.68, 275.0], ["M9", 418.68, 281.0],
+  ["M9", 461.88, 19.0], ["M9", 461.88, 25.0], ["M9", 461.88, 31.0],
+  ["M9", 461.88, 69.0], ["M9", 461.88, 75.0], ["M9", 461.88, 81.0],
+  ["M9", 461.88, 119.0], ["M9", 461.88, 125.0], ["M9", 461.88, 131.0],
+  ["M9", 461.88, 169.0], ["M9", 461.88, 175.0], ["M9", 461.88, 181.0],
+  ["M9", 461.88, 219.0], ["M9", 461.88, 225.0], ["M9", 461.88, 231.0],
+  ["M9", 461.88, 269.0], ["M9", 461.88, 275.0], ["M9", 461.88, 281.0],
+  ["M9", 505.08, 19.0], ["M9", 505.08, 25.0], ["M9", 505.08, 31.0],
+  ["M9", 505.08, 69.0], ["M9", 505.08, 75.0], ["M9", 505.08, 81.0],
+  ["M9", 505.08, 119.0], ["M9", 505.08, 125.0], ["M9", 505.08, 131.0],
+  ["M9", 505.08, 169.0], ["M9", 505.08, 175.0], ["M9", 505.08, 181.0],
+  ["M9", 505.08, 219.0], ["M9", 505.08, 225.0], ["M9", 505.08, 231.0],
+  ["M9", 505.08, 269.0], ["M9", 505.08, 275.0], ["M9", 505.08, 281.0],
+  ["M9", 548.28, 19.0], ["M9", 548.28, 25.0], ["M9", 548.28, 31.0],
+  ["M9", 548.28, 69.0], ["M9", 548.28, 75.0], ["M9", 548.28, 81.0],
+  ["M9", 548.28, 119.0], ["M9", 548.28, 125.0], ["M9", 548.28, 131.0],
+  ["M9", 548.28, 169.0], ["M9", 548.28, 175.0], ["M9", 548.28, 181.0],
+  ["M9", 548.28, 219.0], ["M9", 548.28, 225.0], ["M9", 548.28, 231.0],
+  ["M9", 548.28, 269.0], ["M9", 548.28, 275.0], ["M9", 548.28, 281.0],
+  ["M9", 591.48, 19.0], ["M9", 591.48, 25.0], ["M9", 591.48, 31.0],
+  ["M9", 591.48, 69.0], ["M9", 591.48, 75.0], ["M9", 591.48, 81.0],
+  ["M9", 591.48, 119.0], ["M9", 591.48, 125.0], ["M9", 591.48, 131.0],
+  ["M9", 591.48, 169.0], ["M9", 591.48, 175.0], ["M9", 591.48, 181.0],
+  ["M9", 591.48, 219.0], ["M9", 591.48, 225.0], ["M9", 591.48, 231.0],
+  ["M9", 591.48, 269.0], ["M9", 591.48, 275.0], ["M9", 591.48, 281.0],
+  ["M9", 634.68, 19.0], ["M9", 634.68, 25.0], ["M9", 634.68, 31.0],
+  ["M9", 634.68, 69.0], ["M9", 634.68, 75.0], ["M9", 634.68, 81.0],
+  ["M9", 634.68, 119.0], ["M9", 634.68, 125.0], ["M9", 634.68, 131.0],
+  ["M9", 634.68, 169.0], ["M9", 634.68, 175.0], ["M9", 634.68, 181.0],
+  ["M9", 634.68, 219.0], ["M9", 634.68, 225.0], ["M9", 634.68, 231.0],
+  ["M9", 634.68, 269.0], ["M9", 634.68, 275.0], ["M9", 634.68, 281.0],
+  ["M9", 677.88, 19.0], ["M9", 677.88, 25.0], ["M9", 677.88, 31.0],
+  ["M9", 677.88, 69.0], ["M9", 677.88, 75.0], ["M9", 677.88, 81.0],
+  ["M9", 677.88, 119.0], ["M9", 677.88, 125.0], ["M9", 677.88, 131.0],
+  ["M9", 677.88, 169.0], ["M9", 677.88, 175.0], ["M9", 677.88, 181.0],
+  ["M9", 677.88, 219.0], ["M9", 677.88, 225.0], ["M9", 677.88, 231.0],
+  ["M9", 677.88, 269.0], ["M9", 677.88, 275.0], ["M9", 677.88, 281.0],
+  ["M9", 721.08, 19.0], ["M9", 721.08, 25.0], ["M9", 721.08, 31.0],
+  ["M9", 721.08, 69.0], ["M9", 721.08, 75.0], ["M9", 721.08, 81.0],
+  ["M9", 721.08, 119.0], ["M9", 721.08, 125.0], ["M9", 721.08, 131.0],
+  ["M9", 721.08, 169.0], ["M9", 721.08, 175.0], ["M9", 721.08, 181.0],
+  ["M9", 721.08, 219.0], ["M9", 721.08, 225.0], ["M9", 721.08, 231.0],
+  ["M9", 721.08, 269.0], ["M9", 721.08, 275.0], ["M9", 721.08, 281.0],
+  ["M9", 764.28, 19.0], ["M9", 764.28, 25.0], ["M9", 764.28, 31.0],
+  ["M9", 764.28, 69.0], ["M9", 764.28, 75.0], ["M9", 764.28, 81.0],
+  ["M9", 764.28, 119.0], ["M9", 764.28, 125.0], ["M9", 764.28, 131.0],
+  ["M9", 764.28, 169.0], ["M9", 764.28, 175.0], ["M9", 764.28, 181.0],
+  ["M9", 764.28, 219.0], ["M9", 764.28, 225.0], ["M9", 764.28, 231.0],
+  ["M9", 764.28, 269.0], ["M9", 764.28, 275.0], ["M9", 764.28, 281.0],
+  ["M9", 807.48, 19.0], ["M9", 807.48, 25.0], ["M9", 807.48, 31.0],
+  ["M9", 807.48, 69.0], ["M9", 807.48, 75.0], ["M9", 807.48, 81.0],
+  ["M9", 807.48, 119.0], ["M9", 807.48, 125.0], ["M9", 807.48, 131.0],
+  ["M9", 807.48, 169.0], ["M9", 807.48, 175.0], ["M9", 807.48, 181.0],
+  ["M9", 807.48, 219.0], ["M9", 807.48, 225.0], ["M9", 807.48, 231.0],
+  ["M9", 807.48, 269.0], ["M9", 807.48, 275.0], ["M9", 807.48, 281.0],
+  ["M9", 850.68, 19.0], ["M9", 850.68, 25.0], ["M9", 850.68, 31.0],
+  ["M9", 850.68, 69.0], ["M9", 850.68, 75.0], ["M9", 850.68, 81.0],
+  ["M9", 850.68, 119.0], ["M9", 850.68, 125.0], ["M9", 850.68, 131.0],
+  ["M9", 850.68, 169.0], ["M9", 850.68, 175.0], ["M9", 850.68, 181.0],
+  ["M9", 850.68, 219.0], ["M9", 850.68, 225.0], ["M9", 850.68, 231.0],
+  ["M9", 850.68, 269.0], ["M9", 850.68, 275.0], ["M9", 850.68, 281.0],
+  ["M9", 893.88, 19.0], ["M9", 893.88, 25.0], ["M9", 893.88, 31.0],
+  ["M9", 893.88, 69.0], ["M9", 893.88, 75.0], ["M9", 893.88, 81.0],
+  ["M9", 893.88, 119.0], ["M9", 893.88, 125.0], ["M9", 893.88, 131.0],
+  ["M9", 893.88, 169.0], ["M9", 893.88, 175.0], ["M9", 893.88, 181.0],
+  ["M9", 893.88, 219.0], ["M9", 893.88, 225.0], ["M9", 893.88, 231.0],
+  ["M9", 893.88, 269.0], ["M9", 893.88, 275.0], ["M9", 893.88, 281.0],
 ]
 sources.VSS = [
-  ["M9", 52.28, 44.0], ["M9", 52.28, 50.0], ["M9", 52.28, 56.0],
-  ["M9", 52.28, 94.0], ["M9", 52.28, 100.0], ["M9", 52.28, 106.0],
-  ["M9", 52.28, 144.0], ["M9", 52.28, 150.0], ["M9", 52.28, 156.0],
-  ["M9", 52.28, 194.0], ["M9", 52.28, 200.0], ["M9", 52.28, 206.0],
-  ["M9", 52.28, 244.0], ["M9", 52.28, 250.0], ["M9", 52.28, 256.0],
-  ["M9", 52.28, 294.0], ["M9", 52.28, 300.0], ["M9", 52.28, 306.0],
-  ["M9", 95.48, 44.0], ["M9", 95.48, 50.0], ["M9", 95.48, 56.0],
-  ["M9", 95.48, 94.0], ["M9", 95.48, 100.0], ["M9", 95.48, 106.0],
-  ["M9", 95.48, 144.0], ["M9", 95.48, 150.0], ["M9", 95.48, 156.0],
-  ["M9", 95.48, 194.0], ["M9", 95.48, 200.0], ["M9", 95.48, 206.0],
-  ["M9", 95.48, 244.0], ["M9", 95.48, 250.0], ["M9", 95.48, 256.0],
-  ["M9", 95.48, 294.0], ["M9", 95.48, 300.0], ["M9", 95.48, 306.0],
-  ["M9", 138.68, 44.0], ["M9", 138.68, 50.0], ["M9", 138.68, 56.0],
-  ["M9", 138.68, 94.0], ["M9", 138.68, 100.0], ["M9", 138.68, 106.0],
-  ["M9", 138.68, 144.0], ["M9", 138.68, 150.0], ["M9", 138.68, 156.0],
-  ["M9", 138.68, 194.0], ["M9", 138.68, 200.0], ["M9", 138.68, 206.0],
-  ["M9", 138.68, 244.0], ["M9", 138.68, 250.0], ["M9", 138.68, 256.0],
-  ["M9", 138.68, 294.0], ["M9", 138.68, 300.0], ["M9", 138.68, 306.0],
-  ["M9", 181.88, 44.0], ["M9", 181.88, 50.0], ["M9", 181.88, 56.0],
-  ["M9", 181.88, 94.0], ["M9", 181.88, 100.0], ["M9", 181.88, 106.0],
-  ["M9", 181.88, 144.0], ["M9", 181.88, 150.0], ["M9", 181.88, 156.0],
-  ["M9", 181.88, 194.0], ["M9", 181.88, 200.0], ["M9", 181.88, 206.0],
-  ["M9", 181.88, 244.0], ["M9", 181.88, 250.0], ["M9", 181.88, 256.0],
-  ["M9", 181.88, 294.0], ["M9", 181.88, 300.0], ["M9", 181.88, 306.0],
-  ["M9", 225.08, 44.0], ["M9", 225.08, 50.0], ["M9", 225.08, 56.0],
-  ["M9", 225.08, 94.0], ["M9", 225.08, 100.0], ["M9", 225.08, 106.0],
-  ["M9", 225.08, 144.0], ["M9", 225.08, 150.0], ["M9", 225.08, 156.0],
-  ["M9", 225.08, 194.0], ["M9", 225.08, 200.0], ["M9", 225.08, 206.0],
-  ["M9", 225.08, 244.0], ["M9", 225.08, 250.0], ["M9", 225.08, 256.0],
-  ["M9", 225.08, 294.0], ["M9", 225.08, 300.0], ["M9", 225.08, 306.0],
-  ["M9", 268.28, 44.0], ["M9", 268.28, 50.0], ["M9", 268.28, 56.0],
-  ["M9", 268.28, 94.0], ["M9", 268.28, 100.0], ["M9", 268.28, 106.0],
-  ["M9", 268.28, 144.0], ["M9", 268.28, 150.0], ["M9", 268.28, 156.0],
-  ["M9", 268.28, 194.0], ["M9", 268.28, 200.0], ["M9", 268.28, 206.0],
-  ["M9", 268.28, 244.0], ["M9", 268.28, 250.0], ["M9", 268.28, 256.0],
-  ["M9", 268.28, 294.0], ["M9", 268.28, 300.0], ["M9", 268.28, 306.0],
-  ["M9", 311.48, 44.0], ["M9", 311.48, 50.0], ["M9", 311.48, 56.0],
-  ["M9", 311.48, 94.0], ["M9", 311.48, 100.0], ["M9", 311.48, 106.0],
-  ["M9", 311.48, 144.0], ["M9", 311.48, 150.0], ["M9", 311.48, 156.0],
-  ["M9", 311.48, 194.0], ["M9", 311.48, 200.0], ["M9", 311.48, 206.0],
-  ["M9", 311.48, 244.0], ["M9", 311.48, 250.0], ["M9", 311.48, 256.0],
-  ["M9", 311.48, 294.0], ["M9", 311.48, 300.0], ["M9", 311.48, 306.0],
-  ["M9", 354.68, 44.0], ["M9", 354.68, 50.0], ["M9", 354.68, 56.0],
-  ["M9", 354.68, 94.0], ["M9", 354.68, 100.0], ["M9", 354.68, 106.0],
-  ["M9", 354.68, 144.0], ["M9", 354.68, 150.0], ["M9", 354.68, 156.0],
-  ["M9", 354.68, 194.0], ["M9", 354.68, 200.0], ["M9", 354.68, 206.0],
-  ["M9", 354.68, 244.0], ["M9", 354.68, 250.0], ["M9", 354.68, 256.0],
-  ["M9", 354.68, 294.0], ["M9", 354.68, 300.0], ["M9", 354.68, 306.0],
-  ["M9", 397.88, 44.0], ["M9", 397.88, 50.0], ["M9", 397.88, 56.0],
-  ["M9", 397.88, 94.0], ["M9", 397.88, 100.0], ["M9", 397.88, 106.0],
-  ["M9", 397.88, 144.0], ["M9", 397.88, 150.0], ["M9", 397.88, 156.0],
-  ["M9", 397.88, 194.0], ["M9", 397.88, 200.0], ["M9", 397.88, 206.0],
-  ["M9", 397.88, 244.0], ["M9", 397.88, 250.0], ["M9", 397.88, 256.0],
-  ["M9", 397.88, 294.0], ["M9", 397.88, 300.0], ["M9", 397.88, 306.0],
-  ["M9", 441.08, 44.0], ["M9", 441.08, 50.0], ["M9", 441.08, 56.0],
-  ["M9", 441.08, 94.0], ["M9", 441.08, 100.0], ["M9", 441.08, 106.0],
-  ["M9", 441.08, 144.0], ["M9", 441.08, 150.0], ["M9", 441.08, 156.0],
-  ["M9", 441.08, 194.0], ["M9", 441.08, 200.0], ["M9", 441.08, 206.0],
-  ["M9", 441.08, 244.0], ["M9", 441.08, 250.0], ["M9", 441.08, 256.0],
-  ["M9", 441.08, 294.0], ["M9", 441.08, 300.0], ["M9", 441.08, 306.0],
-  ["M9", 484.28, 44.0], ["M9", 484.28, 50.0], ["M9", 484.28, 56.0],
-  ["M9", 484.28, 94.0], ["M9", 484.28, 100.0], ["M9", 484.28, 106.0],
-  ["M9", 484.28, 144.0], ["M9", 484.28, 150.0], ["M9", 484.28, 156.0],
-  ["M9", 484.28, 194.0], ["M9", 484.28, 200.0], ["M9", 484.28, 206.0],
-  ["M9", 484.28, 244.0], ["M9", 484.28, 250.0], ["M9", 484.28, 256.0],
-  ["M9", 484.28, 294.0], ["M9", 484.28, 300.0], ["M9", 484.28, 306.0],
-  ["M9", 527.48, 44.0], ["M9", 527.48, 50.0], ["M9", 527.48, 56.0],
-  ["M9", 527.48, 94.0], ["M9", 527.48, 100.0], ["M9", 527.48, 106.0],
-  ["M9", 527.48, 144.0], ["M9", 527.48, 150.0], ["M9", 527.48, 156.0],
-  ["M9", 527.48, 194.0], ["M9", 527.48, 200.0], ["M9", 527.48, 206.0],
-  ["M9", 527.48, 244.0], ["M9", 527.48, 250.0], ["M9", 527.48, 256.0],
-  ["M9", 527.48, 294.0], ["M9", 527.48, 300.0], ["M9", 527.48, 306.0],
-  ["M9", 570.68, 44.0], ["M9", 570.68, 50.0], ["M9", 570.68, 56.0],
-  ["M9", 570.68, 94.0], ["M9", 570.68, 100.0], ["M9", 570.68, 106.0],
-  ["M9", 570.68, 144.0], ["M9", 570.68, 150.0], ["M9", 570.68, 156.0],
-  ["M9", 570.68, 194.0], ["M9", 570.68, 200.0], ["M9", 570.68, 206.0],
-  ["M9", 570.68, 244.0], ["M9", 570.68, 250.0], ["M9", 570.68, 256.0],
-  ["M9", 570.68, 294.0], ["M9", 570.68, 300.0], ["M9", 570.68, 306.0],
-  ["M9", 613.88, 44.0], ["M9", 613.88, 50.0], ["M9", 613.88, 56.0],
-  ["M9", 613.88, 94.0], ["M9", 613.88, 100.0], ["M9", 613.88, 106.0],
-  ["M9", 613.88, 144.0], ["M9", 613.88, 150.0], ["M9", 613.88, 156.0],
-  ["M9", 613.88, 194.0], ["M9", 613.88, 200.0], ["M9", 613.88, 206.0],
-  ["M9", 613.88, 244.0], ["M9", 613.88, 250.0], ["M9", 613.88, 256.0],
-  ["M9", 613.88, 294.0], ["M9", 613.88, 300.0], ["M9", 613.88, 306.0],
-  ["M9", 657.08, 44.0], ["M9", 657.08, 50.0], ["M9", 657.08, 56.0],
-  ["M9", 657.08, 94.0], ["M9", 657.08, 100.0], ["M9", 657.08, 106.0],
-  ["M9", 657.08, 144.0], ["M9", 657.08, 150.0], ["M9", 657.08, 156.0],
-  ["M9", 657.08, 194.0], ["M9", 657.08, 200.0], ["M9", 657.08, 206.0],
-  ["M9", 657.08, 244.0], ["M9", 657.08, 250.0], ["M9", 657.08, 256.0],
-  ["M9", 657.08, 294.0], ["M9", 657.08, 300.0], ["M9", 657.08, 306.0],
-  ["M9", 700.28, 44.0], ["M9", 700.28, 50.0], ["M9", 700.28, 56.0],
-  ["M9", 700.28, 94.0], ["M9", 700.28, 100.0], ["M9", 700.28, 106.0],
-  ["M9", 700.28, 144.0], ["M9", 700.28, 150.0], ["M9", 700.28, 156.0],
-  ["M9", 700.28, 194.0], ["M9", 700.28, 200.0], ["M9", 700.28, 206.0],
-  ["M9", 700.28, 244.0], ["M9", 700.28, 250.0], ["M9", 700.28, 256.0],
-  ["M9", 700.28, 294.0], ["M9", 700.28, 300.0], ["M9", 700.28, 306.0],
-  ["M9", 743.48, 44.0], ["M9", 743.48, 50.0], ["M9", 743.48, 56.0],
-  ["M9", 743.48, 94.0], ["M9", 743.48, 100.0], ["M9", 743.48, 106.0],
-  ["M9", 743.48, 144.0], ["M9", 743.48, 150.0], ["M9", 743.48, 156.0],
-  ["M9", 743.48, 194.0], ["M9", 743.48, 200.0], ["M9", 743.48, 206.0],
-  ["M9", 743.48, 244.0], ["M9", 743.48, 250.0], ["M9", 743.48, 256.0],
-  ["M9", 743.48, 294.0], ["M9", 743.48, 300.0], ["M9", 743.48, 306.0],
-  ["M9", 786.68, 44.0], ["M9", 786.68, 50.0], ["M9", 786.68, 56.0],
-  ["M9", 786.68, 94.0], ["M9", 786.68, 100.0], ["M9", 786.68, 106.0],
-  ["M9", 786.68, 144.0], ["M9", 786.68, 150.0], ["M9", 786.68, 156.0],
-  ["M9", 786.68, 194.0], ["M9", 786.68, 200.0], ["M9", 786.68, 206.0],
-  ["M9", 786.68, 244.0], ["M9", 786.68, 250.0], ["M9", 786.68, 256.0],
-  ["M9", 786.68, 294.0], ["M9", 786.68, 300.0], ["M9", 786.68, 306.0],
-  ["M9", 829.88, 44.0], ["M9", 829.88, 50.0], ["M9", 829.88, 56.0],
-  ["M9", 829.88, 94.0], ["M9", 829.88, 100.0], ["M9", 829.88, 106.0],
-  ["M9", 829.88, 144.0], ["M9", 829.88, 150.0], ["M9", 829.88, 156.0],
-  ["M9", 829.88, 194.0], ["M9", 829.88, 200.0], ["M9", 829.88, 206.0],
-  ["M9", 829.88, 244.0], ["M9", 829.88, 250.0], ["M9", 829.88, 256.0],
-  ["M9", 829.88, 294.0], ["M9", 829.88, 300.0], ["M9", 829.88, 306.0],
-  ["M9", 873.08, 44.0], ["M9", 873.08, 50.0], ["M9", 873.08, 56.0],
-  ["M9", 873.08, 94.0], ["M9", 873.08, 100.0], ["M9", 873.08, 106.0],
-  ["M9", 873.08, 144.0], ["M9", 873.08, 150.0], ["M9", 873.08, 156.0],
-  ["M9", 873.08, 194.0], ["M9", 873.08, 200.0], ["M9", 873.08, 206.0],
-  ["M9", 873.08, 244.0], ["M9", 873.08, 250.0], ["M9", 873.08, 256.0],
-  ["M9", 873.08, 294.0], ["M9", 873.08, 300.0], ["M9", 873.08, 306.0],
+  ["M9", 48.28, 44.0], ["M9", 48.28, 50.0], ["M9", 48.28, 56.0],
+  ["M9", 48.28, 94.0], ["M9", 48.28, 100.0], ["M9", 48.28, 106.0],
+  ["M9", 48.28, 144.0], ["M9", 48.28, 150.0], ["M9", 48.28, 156.0],
+  ["M9", 48.28, 194.0], ["M9", 48.28, 200.0], ["M9", 48.28, 206.0],
+  ["M9", 48.28, 244.0], ["M9", 48.28, 250.0], ["M9", 48.28, 256.0],
+  ["M9", 48.28, 294.0], ["M9", 48.28, 300.0], ["M9", 48.28, 306.0],
+  ["M9", 91.48, 44.0], ["M9", 91.48, 50.0], ["M9", 91.48, 56.0],
+  ["M9", 91.48, 94.0], ["M9", 91.48, 100.0], ["M9", 91.48, 106.0],
+  ["M9", 91.48, 144.0], ["M9", 91.48, 150.0], ["M9", 91.48, 156.0],
+  ["M9", 91.48, 194.0], ["M9", 91.48, 200.0], ["M9", 91.48, 206.0],
+  ["M9", 91.48, 244.0], ["M9", 91.48, 250.0], ["M9", 91.48, 256.0],
+  ["M9", 91.48, 294.0], ["M9", 91.48, 300.0], ["M9", 91.48, 306.0],
+  ["M9", 134.68, 44.0], ["M9", 134.68, 50.0], ["M9", 134.68, 56.0],
+  ["M9", 134.68, 94.0], ["M9", 134.68, 100.0], ["M9", 134.68, 106.0],
+  ["M9", 134.68, 144.0], ["M9", 134.68, 150.0], ["M9", 134.68, 156.0],
+  ["M9", 134.68, 194.0], ["M9", 134.68, 200.0], ["M9", 134.68, 206.0],
+  ["M9", 134.68, 244.0], ["M9", 134.68, 250.0], ["M9", 134.68, 256.0],
+  ["M9", 134.68, 294.0], ["M9", 134.68, 300.0], ["M9", 134.68, 306.0],
+  ["M9", 177.88, 44.0], ["M9", 177.88, 50.0], ["M9", 177.88, 56.0],
+  ["M9", 177.88, 94.0], ["M9", 177.88, 100.0], ["M9", 177.88, 106.0],
+  ["M9", 177.88, 144.0], ["M9", 177.88, 150.0], ["M9", 177.88, 156.0],
+  ["M9", 177.88, 194.0], ["M9", 177.88, 200.0], ["M9", 177.88, 206.0],
+  ["M9", 177.88, 244.0], ["M9", 177.88, 250.0], ["M9", 177.88, 256.0],
+  ["M9", 177.88, 294.0], ["M9", 177.88, 300.0], ["M9", 177.88, 306.0],
+  ["M9", 221.08, 44.0], ["M9", 221.08, 50.0], ["M9", 221.08, 56.0],
+  ["M9", 221.08, 94.0], ["M9", 221.08, 100.0], ["M9", 221.08, 106.0],
+  ["M9", 221.08, 144.0], ["M9", 221.08, 150.0], ["M9", 221.08, 156.0],
+  ["M9", 221.08, 194.0], ["M9", 221.08, 200.0], ["M9", 221.08, 206.0],
+  ["M9", 221.08, 244.0], ["M9", 221.08, 250.0], ["M9", 221.08, 256.0],
+  ["M9", 221.08, 294.0], ["M9", 221.08, 300.0], ["M9", 221.08, 306.0],
+  ["M9", 264.28, 44.0], ["M9", 264.28, 50.0], ["M9", 264.28, 56.0],
+  ["M9", 264.28, 94.0], ["M9", 264.28, 100.0], ["M9", 264.28, 106.0],
+  ["M9", 264.28, 144.0], ["M9", 264.28, 150.0], ["M9", 264.28, 156.0],
+  ["M9", 264.28, 194.0], ["M9", 264.28, 200.0], ["M9", 264.28, 206.0],
+  ["M9", 264.28, 244.0], ["M9", 264.28, 250.0], ["M9", 264.28, 256.0],
+  ["M9", 264.28, 294.0], ["M9", 264.28, 300.0], ["M9", 264.28, 306.0],
+  ["M9", 307.48, 44.0], ["M9", 307.48, 50.0], ["M9", 307.48, 56.0],
+  ["M9", 307.48, 94.0], ["M9", 307.48, 100.0], ["M9", 307.48, 106.0],
+  ["M9", 307.48, 144.0], ["M9", 307.48, 150.0], ["M9", 307.48, 156.0],
+  ["M9", 307.48, 194.0], ["M9", 307.48, 200.0], ["M9", 307.48, 206.0],
+  ["M9", 307.48, 244.0], ["M9", 307.48, 250.0], ["M9", 307.48, 256.0],
+  ["M9", 307.48, 294.0], ["M9", 307.48, 300.0], ["M9", 307.48, 306.0],
+  ["M9", 350.68, 44.0], ["M9", 350.68, 50.0], ["M9", 350.68, 56.0],
+  ["M9", 350.68, 94.0], ["M9", 350.68, 100.0], ["M9", 350.68, 106.0],
+  ["M9", 350.68, 144.0], ["M9", 350.68, 150.0], ["M9", 350.68, 156.0],
+  ["M9", 350.68, 194.0], ["M9", 350.68, 200.0], ["M9", 350.68, 206.0],
+  ["M9", 350.68, 244.0], ["M9", 350.68, 250.0], ["M9", 350.68, 256.0],
+  ["M9", 350.68, 294.0], ["M9", 350.68, 300.0], ["M9", 350.68, 306.0],
+  ["M9", 393.88, 44.0], ["M9", 393.88, 50.0], ["M9", 393.88, 56.0],
+  ["M9", 393.88, 94.0], ["M9", 393.88, 100.0], ["M9", 393.88, 106.0],
+  ["M9", 393.88, 144.0], ["M9", 393.88, 150.0], ["M9", 393.88, 156.0],
+  ["M9", 393.88, 194.0], ["M9", 393.88, 200.0], ["M9", 393.88, 206.0],
+  ["M9", 393.88, 244.0], ["M9", 393.88, 250.0], ["M9", 393.88, 256.0],
+  ["M9", 393.88, 294.0], ["M9", 393.88, 300.0], ["M9", 393.88, 306.0],
+  ["M9", 437.08, 44.0], ["M9", 437.08, 50.0], ["M9", 437.08, 56.0],
+  ["M9", 437.08, 94.0], ["M9", 437.08, 100.0], ["M9", 437.08, 106.0],
+  ["M9", 437.08, 144.0], ["M9", 437.08, 150.0], ["M9", 437.08, 156.0],
+  ["M9", 437.08, 194.0], ["M9", 437.08, 200.0], ["M9", 437.08, 206.0],
+  ["M9", 437.08, 244.0], ["M9", 437.08, 250.0], ["M9", 437.08, 256.0],
+  ["M9", 437.08, 294.0], ["M9", 437.08, 300.0], ["M9", 437.08, 306.0],
+  ["M9", 480.28, 44.0], ["M9", 480.28, 50.0], ["M9", 480.28, 56.0],
+  ["M9", 480.28, 94.0], ["M9", 480.28, 100.0], ["M9", 480.28, 106.0],
+  ["M9", 480.28, 144.0], ["M9", 480.28, 150.0], ["M9", 480.28, 156.0],
+  ["M9", 480.28, 194.0], ["M9", 480.28, 200.0], ["M9", 480.28, 206.0],
+  ["M9", 480.28, 244.0], ["M9", 480.28, 250.0], ["M9", 480.28, 256.0],
+  ["M9", 480.28, 294.0], ["M9", 480.28, 300.0], ["M9", 480.28, 306.0],
+  ["M9", 523.48, 44.0], ["M9", 523.48, 50.0], ["M9", 523.48, 56.0],
+  ["M9", 523.48, 94.0], ["M9", 523.48, 100.0], ["M9", 523.48, 106.0],
+  ["M9", 523.48, 144.0], ["M9", 523.48, 150.0], ["M9", 523.48, 156.0],
+  ["M9", 523.48, 194.0], ["M9", 523.48, 200.0], ["M9", 523.48, 206.0],
+  ["M9", 523.48, 244.0], ["M9", 523.48, 250.0], ["M9", 523.48, 256.0],
+  ["M9", 523.48, 294.0], ["M9", 523.48, 300.0], ["M9", 523.48, 306.0],
+  ["M9", 566.68, 44.0], ["M9", 566.68, 50.0], ["M9", 566.68, 56.0],
+  ["M9", 566.68, 94.0], ["M9", 566.68, 100.0], ["M9", 566.68, 106.0],
+  ["M9", 566.68, 144.0], ["M9", 566.68, 150.0], ["M9", 566.68, 156.0],
+  ["M9", 566.68, 194.0], ["M9", 566.68, 200.0], ["M9", 566.68, 206.0],
+  ["M9", 566.68, 244.0], ["M9", 566.68, 250.0], ["M9", 566.68, 256.0],
+  ["M9", 566.68, 294.0], ["M9", 566.68, 300.0], ["M9", 566.68, 306.0],
+  ["M9", 609.88, 44.0], ["M9", 609.88, 50.0], ["M9", 609.88, 56.0],
+  ["M9", 609.88, 94.0], ["M9", 609.88, 100.0], ["M9", 609.88, 106.0],
+  ["M9", 609.88, 144.0], ["M9", 609.88, 150.0], ["M9", 609.88, 156.0],
+  ["M9", 609.88, 194.0], ["M9", 609.88, 200.0], ["M9", 609.88, 206.0],
+  ["M9", 609.88, 244.0], ["M9", 609.88, 250.0], ["M9", 609.88, 256.0],
+  ["M9", 609.88, 294.0], ["M9", 609.88, 300.0], ["M9", 609.88, 306.0],
+  ["M9", 653.08, 44.0], ["M9", 653.08, 50.0], ["M9", 653.08, 56.0],
+  ["M9", 653.08, 94.0], ["M9", 653.08, 100.0], ["M9", 653.08, 106.0],
+  ["M9", 653.08, 144.0], ["M9", 653.08, 150.0], ["M9", 653.08, 156.0],
+  ["M9", 653.08, 194.0], ["M9", 653.08, 200.0], ["M9", 653.08, 206.0],
+  ["M9", 653.08, 244.0], ["M9", 653.08, 250.0], ["M9", 653.08, 256.0],
+  ["M9", 653.08, 294.0], ["M9", 653.08, 300.0], ["M9", 653.08, 306.0],
+  ["M9", 696.28, 44.0], ["M9", 696.28, 50.0], ["M9", 696.28, 56.0],
+  ["M9", 696.28, 94.0], ["M9", 696.28, 100.0], ["M9", 696.28, 106.0],
+  ["M9", 696.28, 144.0], ["M9", 696.28, 150.0], ["M9", 696.28, 156.0],
+  ["M9", 696.28, 194.0], ["M9", 696.28, 200.0], ["M9", 696.28, 206.0],
+  ["M9", 696.28, 244.0], ["M9", 696.28, 250.0], ["M9", 696.28, 256.0],
+  ["M9", 696.28, 294.0], ["M9", 696.28, 300.0], ["M9", 696.28, 306.0],
+  ["M9", 739.48, 44.0], ["M9", 739.48, 50.0], ["M9", 739.48, 56.0],
+  ["M9", 739.48, 94.0], ["M9", 739.48, 100.0], ["M9", 739.48, 106.0],
+  ["M9", 739.48, 144.0], ["M9", 739.48, 150.0], ["M9", 739.48, 156.0],
+  ["M9", 739.48, 194.0], ["M9", 739.48, 200.0], ["M9", 739.48, 206.0],
+  ["M9", 739.48, 244.0], ["M9", 739.48, 250.0], ["M9", 739.48, 256.0],
+  ["M9", 739.48, 294.0], ["M9", 739.48, 300.0], ["M9", 739.48, 306.0],
+  ["M9", 782.68, 44.0], ["M9", 782.68, 50.0], ["M9", 782.68, 56.0],
+  ["M9", 782.68, 94.0], ["M9", 782.68, 100.0], ["M9", 782.68, 106.0],
+  ["M9", 782.68, 144.0], ["M9", 782.68, 150.0], ["M9", 782.68, 156.0],
+  ["M9", 782.68, 194.0], ["M9", 782.68, 200.0], ["M9", 782.68, 206.0],
+  ["M9", 782.68, 244.0], ["M9", 782.68, 250.0], ["M9", 782.68, 256.0],
+  ["M9", 782.68, 294.0], ["M9", 782.68, 300.0], ["M9", 782.68, 306.0],
+  ["M9", 825.88, 44.0], ["M9", 825.88, 50.0], ["M9", 825.88, 56.0],
+  ["M9", 825.88, 94.0], ["M9", 825.88, 100.0], ["M9", 825.88, 106.0],
+  ["M9", 825.88, 144.0], ["M9", 825.88, 150.0], ["M9", 825.88, 156.0],
+  ["M9", 825.88, 194.0], ["M9", 825.88, 200.0], ["M9", 825.88, 206.0],
+  ["M9", 825.88, 244.0], ["M9", 825.88, 250.0], ["M9", 825.88, 256.0],
+  ["M9", 825.88, 294.0], ["M9", 825.88, 300.0], ["M9", 825.88, 306.0],
+  ["M9", 869.08, 44.0], ["M9", 869.08, 50.0], ["M9", 869.08, 56.0],
+  ["M9", 869.08, 94.0], ["M9", 869.08, 100.0], ["M9", 869.08, 106.0],
+  ["M9", 869.08, 144.0], ["M9", 869.08, 150.0], ["M9", 869.08, 156.0],
+  ["M9", 869.08, 194.0], ["M9", 869.08, 200.0], ["M9", 869.08, 206.0],
+  ["M9", 869.08, 244.0], ["M9", 869.08, 250.0], ["M9", 869.08, 256.0],
+  ["M9", 869.08, 294.0], ["M9", 869.08, 300.0], ["M9", 869.08, 306.0],
 ]
+
+# Registers whose next state synthesis simplified with values that hold from reset on
+[[retimed]]
+registers = ["u_warp.warped10*", "u_warp.v_round9*", "u_warp.nodes2*", "u_csr_hub.mesh_word*"]
+reason = "synthesis simplified the next state of the warp's rounding and output stages, of its node registers and of the hub's mesh word with register values that hold from reset on, which a comparison from any matching state cannot follow; the equivalence check of the flow proves the routed netlist equal to the RTL from reset (make equiv-top, run in CI)"
 
 # Lockup latches ahead of the first head
 [[allow]]
