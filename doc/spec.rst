@@ -329,10 +329,10 @@ density (67.9 um) give 912.9 um. The heads' 285.39 um and a north strip of
      - Top
    * - Cells after synthesis
      - 35,879
-     - 49,197 (heads as blocks)
+     - 49,213 (heads as blocks)
    * - Die (um)
      - 100.548 x 285.39
-     - 912.924 x 309.96
+     - 912.87 x 309.96
    * - Macros
      - 32 tile macros
      - 8 heads

@@ -1,4 +1,22 @@
 name,figure,value
+miyakodori_pg,bench_lanes,8
+miyakodori_pg,bench_mbist_miscompares,0
+miyakodori_pg,bench_mirror_latency,8
+miyakodori_pg,bench_states_per_cycle,8
+miyakodori_pg,cell_area_um2,11725.4
+miyakodori_pg,core_area_um2,280317
+miyakodori_pg,die_area_um2,282953
+miyakodori_pg,excepted_endpoints,438
+miyakodori_pg,exceptions,14
+miyakodori_pg,hold_slack_ns,-0.028903
+miyakodori_pg,lane_efficiency,1
+miyakodori_pg,max_delays_ns,13.2407
+miyakodori_pg,period_ns,0.7407
+miyakodori_pg,power_mw,8.68737
+miyakodori_pg,setup_slack_ns,-0.004089
+miyakodori_pg,synth_cells,49205
+miyakodori_pg,timed_endpoints,61764
+miyakodori_pg,wire_length_um,835432
 pg_head,bench_lanes,8
 pg_head,bench_mbist_miscompares,0
 pg_head,bench_mirror_latency,8

@@ -9,11 +9,14 @@ in 32 256x32 SRAM macros, resamples the tile at the positions of a tilted
 micromirror array, and sends the mirror states on its own 32-bit frame stream.
 You configure it over AHB-Lite. The block is built on ASAP7 for 1.35 GHz.
 
-**Status: not signed off.** Both levels are routed to GDS. The head meets
-setup and hold at every corner in its sign-off run, but that run still fails on
-scan-enable slew, 248 DRC markers in the macros' pin channels and its IR drop.
-The top's clock tree and timing are open. `signoff/pending` lists every open
-item with its figure. The RTL is frozen.
+**Status: not signed off.** Both levels are routed to GDS. The head is signed
+off: its full sign-off run ends in SIGNOFF PASS (records 007 and 009). The
+top has its clock spine and a routed-layout repair stage, and its full sign-off
+run (record 009) leaves three layout items open: the timing of `frame_ready`
+into the heads, where the specification's two frame budgets leave less than
+on-chip variation takes (record 008), DRC markers at the via stacks onto the
+heads' supply pins, and a drop analysis with the corrected feed points.
+`signoff/pending` lists every open item with its figure. The RTL is frozen.
 
 ![Routed top level: eight heads in one row, the hub between heads 3 and 4](runs/pictures/miyakodori_pg_routed.png)
 
@@ -28,22 +31,24 @@ Each figure names the run that gave it (records in `runs/`).
 | Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion | bench `test=workload` |
 | Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault` |
 | Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload` |
-| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +1.8 ps (sign-off); top 0.0 ps placed, -51.5 ps routed (flow) | 005, 006 |
-| Hold at FF | 8 ps uncertainty | head +7.7 ps (sign-off); top -27.8 ps routed (flow) | 005, 006 |
-| Fabric clock | 400 MHz, asynchronous | crossings bounded to one core period; top timing open | 005 |
-| Cells | head 36,000, top 30,000 (planned) | head 35,879, top 49,197 | 001, 003 |
-| SLVT | at most 28% of cells | head 12.1%, whole chip 9.4% (placed) | `make check-slvt` |
+| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +5.1 ps (sign-off); top -4.1 ps (sign-off, `frame_ready` into the heads only), -15.6 ps (flow); flat -19.0 ps | 008, 009 |
+| Hold at FF | 8 ps uncertainty | head +6.2 ps (sign-off); top -28.9 ps (sign-off, `frame_ready` into the heads only), -14.9 ps (flow); flat -9.3 ps | 008, 009 |
+| Fabric clock | 400 MHz, asynchronous | met in the top's sign-off timing; crossings bounded to one core period | 008 |
+| Cells | head 36,000, top 30,000 (planned) | head 35,879, top 49,213 (synthesis against the head's last view) | 001, 009 |
+| SLVT | at most 28% of cells | whole chip 11.32% of standard cells (routed) | `make check-slvt` |
 | Partition utilization | 62% at the start | 61.96% | 002 |
 | Logic band density | at most 65% | 48.4% (densest 10 um bin 58.5%) | 002 |
 | Channels between heads | at most 12 um | 4.05 um | 003 |
-| Outline | about 3:1 | 912.9 x 310.0 um, 2.95:1 | 003 |
+| Outline | about 3:1 | 912.87 x 309.96 um, 2.95:1 | 009 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
-| Static IR drop | 0.5% head, 2.5% top | head 2.04% (open); top not run | 005 |
+| Static IR drop | 0.5% head, 2.5% top | head 0.33% VDD, 0.30% VSS; top open (feed points corrected after the full run) | 007, 009 |
 | CI from a clean clone | passes | passes in about 34 minutes | 006 |
-| Sign-off | SIGNOFF PASS at both levels | not reached | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (27 checks); top 22 checks passed, open on slack, drc, ir and levels | 009 |
 
 Power estimates rest on the derived macro Liberty: the head's sign-off run gives
-37.27 mW, of which 24.06 mW are the 32 macros at full access.
+37.37 mW, of which 24.06 mW are the 32 macros at full access, and the top's run
+gives 8.69 mW for its own cells. The layout
+pictures in `runs/pictures` are made by `make pictures` from the routed GDS.
 
 ## Documents
 
