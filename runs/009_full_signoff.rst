@@ -119,3 +119,14 @@ until the row is taken off, as it now is.
      - 282,953 um²
    * - Wire length
      - 835,432 um
+
+CI
+--
+
+``bash .ci/run`` ran twice in a fresh clone beside a copy of the locked limits,
+with an empty ``HOME``: in 40 minutes on the state before the routed repair
+moved into its hook, and in 46 minutes on the state of the top's configuration
+fixes, both times beside sign-off runs. Both passed every step. The flow gates
+of both runs read the same figures as the build of these records: the head at
++3.7 ps of setup and +7.1 ps of hold, the top at -15.6 ps and -14.9 ps, listed
+as open.

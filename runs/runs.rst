@@ -158,3 +158,23 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 282,955 (die)
      - 008
+   * - Full sign-off run
+     - head
+     - GDS, views, full sign-off, SIGNOFF PASS
+     - +5.1 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 28,695 (die)
+     - 009
+   * - Full sign-off run
+     - top
+     - GDS, full sign-off
+     - -4.1 (sign-off)
+     - -0.012
+     - -28.9 (sign-off)
+     - 0
+     - 0
+     - 282,953 (die)
+     - 009

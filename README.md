@@ -42,7 +42,7 @@ Each figure names the run that gave it (records in `runs/`).
 | Outline | about 3:1 | 912.87 x 309.96 um, 2.95:1 | 009 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
 | Static IR drop | 0.5% head, 2.5% top | head 0.33% VDD, 0.30% VSS; top open (feed points corrected after the full run) | 007, 009 |
-| CI from a clean clone | passes | passes in about 34 minutes | 006 |
+| CI from a clean clone | passes | passes in 46 minutes, beside sign-off runs | 009 |
 | Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (27 checks); top 22 checks passed, open on slack, drc, ir and levels | 009 |
 
 Power estimates rest on the derived macro Liberty: the head's sign-off run gives
