@@ -130,3 +130,13 @@ fixes, both times beside sign-off runs. Both passed every step. The flow gates
 of both runs read the same figures as the build of these records: the head at
 +3.7 ps of setup and +7.1 ps of hold, the top at -15.6 ps and -14.9 ps, listed
 as open.
+
+The drop analysis then ran with the feed points written from the routed DEF, in
+a run with ``--only ir`` (37 minutes beside the head's repeated run), and
+passed: 1.26% on VDD, worst at a repeater of the spine's west branch, and 1.15%
+on VSS, against the top's 2.5% share.
+
+::
+
+    drop/VDD: 1.2589 % (at most 2.5), 8.81 mV at clock_spine_heads_0_repeat_2_buffer (279.288, 308.61)
+    drop/VSS: 1.1459 % (at most 2.5), 8.02 mV at clkbuf_17_7__f_clock_spine_hub (325.188, 299.16)
