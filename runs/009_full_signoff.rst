@@ -140,3 +140,18 @@ on VSS, against the top's 2.5% share.
 
     drop/VDD: 1.2589 % (at most 2.5), 8.81 mV at clock_spine_heads_0_repeat_2_buffer (279.288, 308.61)
     drop/VSS: 1.1459 % (at most 2.5), 8.02 mV at clkbuf_17_7__f_clock_spine_hub (325.188, 299.16)
+
+The head's run was then repeated on the GDS file that the rebuild had written
+(32 minutes). It passed all 28 checks that apply, record among them (every
+figure within 2% of ``runs/signoff.csv``), and a run of the top with ``--only
+levels`` then passed that check on the same file.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pg_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every check of the top but slack and drc has now passed on this layout, in the
+full run or in the runs with ``--only`` that followed it. No single run of the
+top has passed them all together, and no full run has followed the fixes of its
+configuration.

@@ -12,7 +12,7 @@ You configure it over AHB-Lite. The block is built on ASAP7 for 1.35 GHz.
 **Status: not signed off.** Both levels are routed to GDS. The head is signed
 off: its full sign-off run ends in SIGNOFF PASS (records 007 and 009). The
 top has its clock spine and a routed-layout repair stage, and its full sign-off
-run (record 009) leaves two layout items open: the timing of `frame_ready`
+run (record 009) and the runs that followed it leave two layout items open: the timing of `frame_ready`
 into the heads, where the specification's two frame budgets leave less than
 on-chip variation takes (record 008), and DRC markers at the via stacks onto the
 heads' supply pins.
@@ -43,7 +43,7 @@ Each figure names the run that gave it (records in `runs/`).
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
 | Static IR drop | 0.5% head, 2.5% top | head 0.33% VDD, 0.30% VSS; top 1.26% VDD, 1.15% VSS from the bumps | 007, 009 |
 | CI from a clean clone | passes | passes in 46 minutes, beside sign-off runs | 009 |
-| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (27 checks); top open on slack, drc and levels, the rest passed | 009 |
+| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks); top open on slack and drc, every other check passed | 009 |
 
 Power estimates rest on the derived macro Liberty: the head's sign-off run gives
 37.37 mW, of which 24.06 mW are the 32 macros at full access, and the top's run
