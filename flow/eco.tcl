@@ -42,13 +42,13 @@ if {[info exists eco_spine_rounds] && !$shift_mode} {
   set slow_corner [lindex $corners 0]
   for {set round 0} {$round < $eco_spine_rounds} {incr round} {
     lassign [register_means $slow_corner] top_mean head_mean
-    set lead [expr {$head_mean - $top_mean}]
+    set offset [expr {$head_mean - $top_mean}]
     puts [format "eco: %s top registers at %.1f ps, head registers at %.1f ps" $slow_corner $top_mean $head_mean]
-    if {abs($lead) < $spine_delay_step / 2.0} {
+    if {abs($offset) < $spine_delay_step / 2.0} {
       break
     }
     global_route -start_incremental
-    set touched [shift_spine $lead]
+    set touched [shift_spine $offset]
     detailed_placement
     foreach net $touched {
       if {[$net getWire] ne "NULL"} {

@@ -103,11 +103,11 @@ proc remove_delay_cell {inst} {
 # Move the later side's registers closer to the earlier side's by one delay cell
 # The side that comes early loses a delay cell if it has one ahead of it, and the other side gains
 # one otherwise. Returns the nets that the edit touched.
-proc shift_spine {lead} {
+proc shift_spine {offset} {
   global block
   set hub_tap [$block findInst clock_spine_hub_buffer]
   set heads_tap [$block findInst clock_spine_heads_buffer]
-  if {$lead > 0} {
+  if {$offset > 0} {
     set early $hub_tap
     set late $heads_tap
   } else {
@@ -126,11 +126,11 @@ proc balance_spine {corner} {
   for {set step 0} {$step < $spine_delay_limit} {incr step} {
     estimate_parasitics -placement
     lassign [register_means $corner] top_mean head_mean
-    set lead [expr {$head_mean - $top_mean}]
+    set offset [expr {$head_mean - $top_mean}]
     puts [format "clock: %s top registers at %.1f ps, head registers at %.1f ps" $corner $top_mean $head_mean]
-    if {abs($lead) < $spine_delay_step / 2.0} {
+    if {abs($offset) < $spine_delay_step / 2.0} {
       break
     }
-    shift_spine $lead
+    shift_spine $offset
   }
 }
