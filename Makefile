@@ -163,7 +163,8 @@ include flow/flat_timing.mk
 
 # Whole sign-off, the head first since the top takes its views and its run
 #
-# Each level's run writes its figures to runs/signoff.csv. The project's own checks and flat
+# A design that instantiates the withdrawn macro must fail at setup, and is tried first. Each
+# level's run writes its figures to runs/signoff.csv. The project's own checks and flat
 # timing follow the top's run, since neither may share the machine with it, and run even when a
 # sign-off run fails, so that one make call gives every verdict.
 SIGNOFF_FLAGS ?= --record
@@ -175,6 +176,7 @@ signoff-top: signoff-head top-layout
 
 signoff:
 	status=0; \
+	$(MAKE) test-withdrawn-macro || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
@@ -190,7 +192,11 @@ FORCE:
 CI_OUT := $(BUILD)/signoff-ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-physical ci-early ci-flow-gate
+.PHONY: ci ci-function ci-physical ci-early ci-flow-gate bench
+
+# The self-checking testbench of both levels, as the sign-off command runs it
+bench: setup
+	$(MAKE) --no-print-directory ci-function CI_FUNCTION_CHECKS=design,bench
 ci-function:
 	@for level in $(LEVELS); do \
 	    echo "ci: signoff $(CI_FUNCTION_CHECKS) on $$level"; \
@@ -217,16 +223,20 @@ ci: setup test-withdrawn-macro check-config
 	$(MAKE) --no-print-directory -j2 ci-function ci-physical
 	@echo "ci: every step passed"
 
-# Hand-off views, gathered from the routed levels
+# Hand-off views, gathered from the routed levels of this build
+#
+# The folder is emptied first, so that the manifest describes exactly one build.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: layout
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/$(TOP)/final/$(TOP).gds $(BUILD)/$(TOP)/final/$(TOP).v $(BUILD)/$(TOP)/final/$(TOP).spef \
 	    $(BUILD)/$(TOP)/final/$(TOP).def $(HANDOFF)/
 	cp $(BUILD)/$(HEAD)/final/$(HEAD).gds $(BUILD)/$(HEAD)/final/$(HEAD).v $(BUILD)/$(HEAD)/final/$(HEAD).spef $(HANDOFF)/
 	cp $(BUILD)/$(HEAD)/abstract/$(HEAD).lef $(BUILD)/$(HEAD)/abstract/$(HEAD)_SS.lib \
 	    $(BUILD)/$(HEAD)/abstract/$(HEAD)_TT.lib $(BUILD)/$(HEAD)/abstract/$(HEAD)_FF.lib $(HANDOFF)/
-	cp constraints/$(TOP).sdc constraints/$(HEAD).sdc flow/pin_order.tcl $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
+	cp constraints/$(TOP).sdc constraints/$(HEAD).sdc flow/pin_order.tcl runs/runs.rst runs/signoff.csv $(HANDOFF)/
+	$(MAKE) --no-print-directory pin-order
+	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP) --head $(HEAD)

@@ -3,61 +3,81 @@ Integration notes
 
 Miyakodori-PG is delivered as one hard block, ``miyakodori_pg``, that holds
 eight copies of the hardened head ``pg_head``. These notes tell you what the
-block expects from the chip around it. The ports and registers are specified in
-the interface specification, and the implementation plan in the design
-specification.
+block expects from the chip around it and what each hand-off view contains. The
+ports and registers are specified in the interface specification, and the
+implementation plan in the design specification. Every figure names the run
+record in ``runs/`` that measured it.
 
 Hand-off views
 --------------
 
-``make handoff`` rebuilds the routed levels from a clean checkout and gathers
-their views in ``build/handoff/``. Nothing in the list is committed, because
-each is rebuilt from the sources.
+``make handoff`` gathers the views of both routed levels of one build into
+``build/handoff/`` and writes ``MANIFEST`` there, which lists each file with
+the step that generated it, the commit and a SHA-256 checksum. Run it after
+``make signoff``, so that the views are those that were signed off. On a clean
+checkout it builds both levels first. Nothing in the list is committed, because
+each view is rebuilt from the sources.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/handoff/``
-   * - GDS of the block, with the heads merged
+   * - GDS of the block, with the eight heads merged in
      - ``miyakodori_pg.gds``
-   * - Netlists of the block and of the head
+   * - GDS of the head
+     - ``pg_head.gds``
+   * - Routed netlists (the block's instantiates ``pg_head`` as a module
+       reference)
      - ``miyakodori_pg.v``, ``pg_head.v``
-   * - Layout of the block
+   * - Routed layout of the block
      - ``miyakodori_pg.def``
-   * - Parasitics of the block and of the head
+   * - Parasitics, extracted with the kit's rules
      - ``miyakodori_pg.spef``, ``pg_head.spef``
-   * - Head abstract and timing views at SS, TT and FF
-     - ``pg_head.lef``, ``pg_head_SS.lib``, ``pg_head_TT.lib``, ``pg_head_FF.lib``
-   * - Constraints, both modes in each file
+   * - Partition abstract of the head, and its timing views at SS, TT and FF
+     - ``pg_head.lef``, ``pg_head_SS.lib``, ``pg_head_TT.lib``,
+       ``pg_head_FF.lib``
+   * - Constraints of both levels
      - ``miyakodori_pg.sdc``, ``pg_head.sdc``
-   * - Pin order
-     - ``pin_order.tcl``
+   * - Pin order, as placed and as a table read from the routed layout
+     - ``pin_order.tcl``, ``pin_order.txt``
+   * - Table of runs and the sign-off runs' figures
+     - ``runs.rst``, ``signoff.csv``
 
-The block's own LEF abstract and Liberty views are not built yet, because its
-clock tree and timing are still open.
+Each SDC holds both modes. It reads ``SIGNOFF_MODE`` (a Tcl variable, or else
+the environment variable of that name) as ``func`` or ``shift``, defaults to
+``func`` and stops on any other value. Each head timing view was written in a
+session that had only its own corner loaded, from the routed head's extracted
+wires, so the head's clock insertion delay is inside its arcs. The views were
+written from a copy of the head's SDC without its driving cell, since the
+timing model would otherwise add the clock port's driver into every arc.
+
+The block's own LEF abstract and Liberty views are not built. The block is
+meant to be placed as a hard macro by its GDS and its DEF, and timed flat from
+its netlists and parasitics, as ``make flat-timing`` does.
 
 Clocks
 ------
 
-``core_clk`` and ``fabric_clk`` enter on the west edge and are asynchronous to
-each other. Both must run in functional use. In scan shift both run at 100 MHz.
+``core_clk`` (1.35 GHz, 740.7 ps) and ``fabric_clk`` (400 MHz, 2,500 ps) enter
+on the west edge and are asynchronous to each other. Both must run in
+functional use. In scan shift both run at 100 MHz.
 
-The south-edge ports are timed from the mean clock arrival at the block's
-south-edge port registers. The datapath hub beside the south edge must receive
-its clock with that same arrival at every corner, or the 300 ps that the hub
-takes on each side of the interface no longer holds. The block's clock
-latency to those registers is reported by its sign-off run at each corner
-(``clock_latency_ns``).
+The core clock runs on a spine of repeaters along the north strip to a root
+beside the hub. From there, halves of equal wire length and buffer count reach
+the clock pins of the eight heads, and a tap feeds the tree of the block's own
+registers. Delay cells at the root put the block's registers level with the
+heads' registers. The routed block puts the heads' registers 7.1, 3.9 and
+2.2 ps ahead of its own at SS, TT and FF (record 015).
 
-The routed block gives the arrivals below, on its extracted parasitics with one
-corner loaded at a time (run record 015, the clean sign-off run, measured by
-``make cross-partition``). The mean arrival is the one that the block's
-constraints take as the reference of every south-edge budget, and they keep
-counting from it at each corner, so your hub must be clocked at that arrival.
-The heads' registers drive and capture the ``frame_*`` ports. Their arrival is
-taken at each head's clock pin plus the insertion delay of the head's timing
-view, and the spread is that over the eight heads.
+The south-edge port budgets count from the mean clock arrival at the block's
+south-edge port registers. Clock your datapath hub with that same arrival at
+every corner, or the 300 ps that the hub takes on its side of each port no
+longer holds. The arrivals below come from the routed block's extracted wires
+with one corner loaded at a time (record 015, measured by ``make
+cross-partition``). The heads' registers drive and capture the ``frame_*``
+ports, so their arrival is taken at each head's clock pin plus the insertion
+delay of the head's timing view, and the spread is that over the eight heads.
 
 .. list-table::
    :header-rows: 1
@@ -75,77 +95,250 @@ view, and the spread is that over the eight heads.
      - 473.8
      - 9.2
 
+Port budgets
+------------
+
+The block's budgets are those of the design specification. Each counts from
+the mean arrival above. Inputs have a minimum delay of 0 ps, so you can change
+an input right after your clock edge. The block pads hold on its own side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+     - Inside the block
+   * - ``quad_*``, ``frame_*`` (functional)
+     - 300 ps
+     - 418.5 ps after 22.2 ps of uncertainty
+   * - ``ahb_*`` (functional)
+     - 1,250 ps
+     - 1,175 ps after 75 ps of uncertainty
+   * - ``scan_in``, ``scan_out`` (functional, not used)
+     - 50 ps
+     - the rest of the cycle
+   * - Every port (shift)
+     - 2,000 ps
+     - 7,700 ps after 300 ps of uncertainty
+
+Inside the block, the frame streams' budget is split between the top level and
+the head, as the head's constraints set it (record 013).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top level
+     - Head
+   * - ``frame_valid``, ``frame_data``, ``frame_last``
+     - 50 ps for the channel and the port buffer
+     - 368.5 ps, from the output entries through one multiplexer level
+   * - ``frame_ready``
+     - 218.5 ps for the port buffer, the variation between your clock and the
+       heads' clocks, and hold padding
+     - 200 ps, into the single register that selects the output entry
+   * - Broadcast and register bus (the head's north pins)
+     - 518.5 ps from the north strip's registers to the farthest head
+     - 200 ps, into or out of a register beside each pin
+
+``frame_ready`` reaches only the select of the packer's two output entries. A
+word moves when ``frame_valid`` and ``frame_ready`` are both high at one edge,
+and you can hold ``frame_ready`` low for any number of cycles.
+
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously and must be
-released cleanly. Each can be used alone, with the outcome that the interface
-specification gives. Hold ``test_mode`` low in functional use, because it
-bypasses both reset synchronizers.
+``core_rst_n`` and ``fabric_rst_n`` are active low. Assert either
+asynchronously and release it at any time, with its clock running. Each is released through its own synchronizer at the
+west edge, and the interface specification gives the sequence that follows.
+A core reset reaches every core register within 7 ``core_clk`` cycles of
+assertion and ends everywhere in the same cycle, 8 cycles after
+``core_rst_n`` rises. A fabric reset has ended, as seen at the AHB-Lite port,
+at the latest 16 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. Either
+domain can be reset alone, and each half of the bridge is also held in reset
+by the other domain's reset.
 
-Host order of quads
--------------------
-
-The host must fracture quads to fit inside one mesh cell and send them
-clockwise. To keep every head busy, it should interleave the heads' quads so that
-no more than 16 consecutive quads belong to one head alone. Longer runs are drawn
-correctly but stall the broadcast.
-
-Pin order
----------
-
-The south edge carries, from west to east, the frame stream of heads 0 to 3,
-the quad input, and the frame streams of heads 4 to 7. Each head's stream lies
-right below that head. The order of the pins, which the hub's layout must
-follow, is written in ``flow/pin_order.tcl`` and placed from it by the floorplan.
-
-Power
------
-
-The block's supplies are VDD and VSS on M9 straps. M8 and M9 carry power, and
-the block's signals stay on M1 to M7. The static IR drop is shared as 0.5%
-inside each head and 2.5% at the block's level, which the sign-off runs take
-from feed points at the bump pitch. Place the bumps over the M9 straps as the
-design specification describes.
+Hold ``test_mode`` low in functional use, because it bypasses both reset
+synchronizers. In functional mode the resets are bounded to one period of their
+own clock from the port, with no hold check, since their assertion bears no
+relation to the clock.
 
 Test
 ----
 
-The block has nine scan chains. Chains 0 to 7 run in ``core_clk`` through the
-block's own core registers and then through heads 0 to 7. Chain 8 holds the
-``fabric_clk`` registers. Each head's chain ends in a lockup latch. Shift with
-``scan_en`` high and ``test_mode`` high. While both are high the tile macros'
-chip enables are held off, so a shift leaves their contents alone, and the
-macros are not tested by scan. Test them with the memory self-test over
-AHB-Lite.
+Shift with ``scan_en`` and ``test_mode`` both high and both clocks at 100 MHz.
+``scan_en`` selects the chains and opens every clock gate, and ``test_mode``
+bypasses the reset synchronizers, so that you drive both resets as synchronous
+inputs. While both are high, the tile macros' chip enables are held off, so a
+shift leaves the macros' contents alone. The macros are not on a chain. Test
+them with the memory self-test over AHB-Lite (MBIST_START).
+
+Every register is on a chain, except the first stages of the two reset
+synchronizers, whose flops have an asynchronous reset. ASAP7's scan flop has
+only an inverted output, so a chain may invert. The lengths below are those of
+the routed netlists, traced and shifted by ``make checks`` (record 015).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan flops
+     - Path
+     - Inverts
+   * - 0 to 6
+     - ``core_clk``
+     - 13,169 to 13,177
+     - ``scan_in[n]``, the block's own core flops, a lockup latch, chain *n*
+       of heads 0 to 7, ``scan_out[n]``
+     - yes
+   * - 7
+     - ``core_clk``
+     - 13,178
+     - as chains 0 to 6
+     - no
+   * - 8
+     - ``fabric_clk``
+     - 147
+     - ``scan_in[8]``, the AHB-Lite slave and its bridge half, a lockup latch,
+       ``scan_out[8]``
+     - yes
+
+Each head holds eight chains of 1,428 or 1,429 flops, and each ends in a lockup
+latch at the head's scan output. The first flop behind each lockup latch sits
+on another clock branch, so it takes the bit half a cycle after the latch
+opens. The block's own segment of each core chain, ahead of head 0, holds
+1,745 or 1,746 flops.
+
+Tile macros
+-----------
+
+Each head holds 32 ``fakeram7_256x32`` macros (8 kbit, 8.36 x 42 um), 256 in
+the block. The kit ships these as abstracts, so they are left as empty cells in
+both GDS files. Replace them with real macros of the same outline before tape
+out. A real macro's views must bring the following:
+
+* Its pins on M4 at the west edge, with the same order and pitch, since the
+  heads' pin channels were routed to them.
+* Its own timing views at SS, TT and FF. The kit's view is typical only, and
+  the heads were timed with it derated by 10% (240 ps from the clock to the
+  read data at SS, the read path's budget) and with the macros' clock arriving
+  about 50 ps ahead of the registers that drive them, for their hold time.
+* A power view. The derived Liberty assumes 0.75 mW per macro at full access
+  and 1.35 GHz (24.06 mW for a head's 32, record 015), in place of the kit's
+  3.76 mW.
+* Supply pins as horizontal M4 bars across the macro, under the head's M5
+  straps, as the kit's abstract has them.
+
+Supply grid and IR drop
+-----------------------
+
+The block's supplies are ``VDD`` and ``VSS`` (0.7 V nominal). The head's grid
+runs M1 and M2 rails, M5 straps at a 1.8 um pitch and M6 straps, with its supply
+pins on M6. The block routes signals on M1 to M7 and carries power on 1.6 um
+straps on M8 and M9 (21.6 um pitch). Over the heads, M7 and M8 carry only the via
+stacks that join the heads' M6 pins to the M9 straps. Over the hub and the
+north strip, M7 straps feed the block's own rows.
+
+Place the bumps over the M9 straps. The sign-off analysis feeds the grid from
+246 bumps: 126 on ``VDD`` and 120 on ``VSS``, on every second strap of each
+net, in rows 50 um apart, with ``VSS`` offset from ``VDD`` by about half a
+pitch each way. Each bump feeds its strap at three points across its 16 um pad
+(``scripts/bump_sources.py`` writes them from the routed DEF). The 3% static
+drop is shared as 0.5% inside the head and 2.5% at the block's level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR drop
+     - Limit
+     - Power (bench workload, derived macro Liberty)
+   * - Head, fed at its M6 pins
+     - 0.37%
+     - 0.5%
+     - 37.49 mW
+   * - Block, fed at the bumps
+     - 2.42%
+     - 2.5%
+     - 308.84 mW with the eight heads
+
+Both figures come from record 015. The block's drop leaves 0.08% of margin, so
+a denser bump pattern or wider M9 straps are needed before any change that adds
+current.
+
+Timing exceptions
+-----------------
+
+These are every exception in the two SDC files. The head's SDC has none but
+the doubled derate on the macros' typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``set_max_delay`` of one period and ``set_false_path -hold`` from
+       ``core_rst_n`` and ``fabric_rst_n``
+     - functional
+     - Each reset is asserted asynchronously and reaches only its synchronizer.
+       The bound keeps assertion within a cycle, and hold has no meaning.
+   * - ``set_max_delay`` of one core period, ``set_false_path -hold``, between
+       ``core_clk`` and ``fabric_clk``
+     - both
+     - The bridge carries each access across by a toggle through a two-stage
+       synchronizer, with the data held. The bound keeps the held data settled
+       before the synchronized toggle is sampled, without hiding a long route.
+   * - ``set_false_path -to scan_out[0:7]``
+     - functional
+     - The core chains end in head 7 at the east end. You read them only in
+       shift mode, where they are timed.
+   * - ``set_false_path -to u_head_*/scan_in*``
+     - functional
+     - Each head's scan inputs reach only the scan input of its chains' first
+       flops, whose select is ``scan_en``, held low in this mode. The scan
+       trace of ``make checks`` shows that structure. Shift mode times them.
+   * - ``set_timing_derate`` of 0.90 and 1.10 on ``fakeram7_256x32``
+     - both
+     - The macros have a typical view only.
 
 Sign-off exceptions
 -------------------
 
-The block's sign-off configuration compares the routed netlist with the RTL and
-accepts three differences, which the layout flow makes on purpose.
+The sign-off configuration of each level compares the routed netlist with the
+RTL and accepts the differences below, which the layout flow makes on purpose.
 
 .. list-table::
    :header-rows: 1
 
    * - Entry
+     - Level
      - Covers
      - Cause
    * - Inserted logic
-     - ``scan_in*`` and ``scan_out*``, compared with ``scan_en`` and head 0's
-       scan inputs held at 0
-     - The layout flow swaps every register for a scan flop, except the six
-       reset synchronizer stages, and stitches the nine chains. The RTL wires
-       ``scan_in[7:0]`` straight to head 0, takes ``scan_out[7:0]`` from head 7
-       and ties ``scan_out[8]``.
+     - both
+     - ``scan_in*`` and ``scan_out*``, compared with ``scan_en`` held at 0 (and
+       head 0's scan inputs at the block's level)
+     - The layout flow swaps every register for a scan flop, except the first
+       reset synchronizer stages, and stitches the chains. The RTL wires
+       ``scan_in[7:0]`` straight to head 0, takes ``scan_out[7:0]`` from head
+       7 and ties ``scan_out[8]``.
    * - Latch
-     - ``scan_lockup_0`` to ``scan_lockup_8``
-     - Each chain leaves the block's own flops through a lockup latch. Chains 0
-       to 7 pass it before head 0, whose first flop sits on another clock tree,
-       and chain 8 before ``scan_out[8]``.
+     - both
+     - ``scan_lockup_*``
+     - The lockup latches at the end of each chain segment.
    * - Unread input
+     - block
      - ``ahb_htrans[0]``
      - NONSEQ and SEQ start an access alike, and IDLE and BUSY start none.
+   * - Crossings
+     - block
+     - resets, bridge toggles, held data
+     - Each reset is released through its own synchronizer (functional mode)
+       or driven synchronously through the bypass (shift mode). The bridge's
+       toggles pass two-stage synchronizers, and its held request and answer
+       are taken only after the synchronized toggle changes.
 
 The comparison pairs the registers of the two designs, by name where the names
 agree, and starts from any state in which paired registers agree. Declare a
@@ -154,4 +347,58 @@ the warp's rounding carries ``h_round5`` and ``v_round9`` are. For an unpacked
 array of single bits in two dimensions, synthesis and the comparison's reader of
 the RTL order the elements differently under the same names, and the comparison
 then pairs each bit with another element's. No register of the block needs an
-exception.
+exception (record 011).
+
+Pin order
+---------
+
+The south edge carries, from west to east, the frame streams of heads 0 to 3,
+the quad input, and the frame streams of heads 4 to 7. Each head's stream lies
+right below that head. Within a stream the handshake comes first (valid, ready,
+last) and the data follows in bit order. The west edge carries, from south to
+north, the clocks and resets, the AHB-Lite port, and the scan and test pins.
+``flow/pin_order.tcl`` gives the order that the floorplan places, and
+``pin_order.txt`` in the hand-off lists every south and west pin of the routed
+block with its order, stream, bit, layer and coordinates. ``make pin-order``
+writes that table and checks it against ``flow/pin_order.tcl`` and against the
+hub's order in the interface specification. Your hub's layout must follow it.
+
+Host order of quads
+-------------------
+
+Fracture quads to fit inside one mesh cell and send them clockwise. To keep
+every head busy, interleave the heads' quads so that no more than 16
+consecutive quads belong to one head alone. Longer runs are drawn correctly but
+stall the broadcast.
+
+Frame rate
+----------
+
+The block is built with ``LANES`` = 8, so each head resamples 8 mirror states a
+cycle (8.000 states a cycle in the bench workload, record 015). One 1920 x
+1080 frame takes 259,200 cycles, about 5,200 frames a second at 1.35 GHz. The
+plan allowed 8 to 16 lanes. With 16 lanes a frame would take 129,600 cycles
+(about 10,400 frames a second), but the head synthesized to 48,889 cells against
+35,977 at 8 lanes (record 001), 36% more, almost all of it in the gather network
+and the lanes. At the head's final density, the standard-cell area would grow by
+about 2,700 um², so a 16-lane head would need about 32,900 um² against
+28,695 um², and the block about 316,000 um² against 282,401 um². That figure
+is scaled from the cell count and was not laid out.
+
+Known limitations and open items
+--------------------------------
+
+* The tile macros are the kit's abstracts, empty in the GDS, with a derived
+  power view. The heads' timing rests on the kit's typical view with a 10%
+  derate.
+* Margins are thin in two places at the last sign-off: the head's setup slack
+  is +0.8 ps at SS and the block's static drop is 2.42% against 2.5%.
+* The block carries 15,417 hold buffers, about a third of its own cells. Three
+  quarters lie between the warp's stage 3 and stage 4 registers and in the mesh
+  store (record 012). They cost area and power, and were not reduced further.
+* The block has no LEF abstract or Liberty view of its own.
+* Flat timing across the hierarchy is the project's own script (``make
+  flat-timing``), not part of the sign-off command.
+* One draw of the deck's windows and one of the mutants was run on the final
+  layouts. Another head mutant draw (seed 2) left 8 survivors outside the
+  packer and one equivalent mutant, and a third (seed 3) left 5.

@@ -71,8 +71,35 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make cross-partition` | Reports the routed top's clock offset to the heads, the mean arrival that the port budgets count from, and its hold buffers by interface |
 | `make equiv` | Proves each level's last netlist equal to its RTL |
 | `make signoff` | Rebuilds every level from a clean checkout, runs each level's sign-off with `--record` (the head first), then the project's checks and flat timing |
+| `make handoff` | Gathers the hand-off views of both routed levels into `build/handoff/`, with a manifest |
+| `make pin-order` | Writes the pin-order table from the routed top and checks it against the placed order and the interface specification |
+| `make bench` | Runs the self-checking testbench at both levels through the sign-off command's bench check |
 | `make pictures` | Draws the routed levels by unit and the top's routing demand at global route into `runs/pictures` |
 | `make ci` | The test command: everything that CI runs on a landing |
+
+## Hand-off
+
+To build the hand-off views, run `make signoff` and then `make handoff` from a
+clean checkout (on this machine about two and a half hours, most of it the top's
+sign-off run). `make handoff` alone builds both levels' layouts first if they
+are missing, without signing them off. It writes these files into
+`build/handoff/`, and `MANIFEST` there lists each one with the step that
+generated it, the commit and its SHA-256:
+
+| Files | Contents |
+| --- | --- |
+| `miyakodori_pg.gds`, `pg_head.gds` | GDS of the top with the eight heads merged in, and of the head; the tile macros are empty cells |
+| `miyakodori_pg.v`, `pg_head.v` | Routed netlists; the top's instantiates `pg_head` as a module reference |
+| `miyakodori_pg.def` | Routed layout of the top |
+| `miyakodori_pg.spef`, `pg_head.spef` | Extracted parasitics of both levels |
+| `pg_head.lef`, `pg_head_SS.lib`, `pg_head_TT.lib`, `pg_head_FF.lib` | The head's partition abstract and its timing views, one corner a session |
+| `miyakodori_pg.sdc`, `pg_head.sdc` | Constraints of both levels; each reads `SIGNOFF_MODE` (`func` or `shift`) |
+| `pin_order.tcl`, `pin_order.txt` | The placed pin order, and the table of every south and west pin read from the routed top |
+| `runs.rst`, `signoff.csv` | The table of runs and the sign-off runs' figures |
+
+The integration notes (`doc/integration.rst`) tell you how to use them: the
+clock arrival that your hub must meet, the port budgets, resets, scan chains,
+the tile macros, the supply grid and the known limitations.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before you build, so that build output stays out of the
