@@ -527,3 +527,52 @@ Test ports
      - Chain outputs.
 
 In functional use, hold ``scan_en`` and ``test_mode`` low.
+
+Pin order
+---------
+
+The block's south edge faces the datapath hub, and the hub's layout must take
+the south-edge pins in the order below, from west to east. Each head's frame
+stream lies right below that head, within the x extent of its instance
+(``u_head_0`` to ``u_head_7``, west to east). The quad input lies in the gap
+between ``u_head_3`` and ``u_head_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - South edge, west to east
+     - Pins, in order
+   * - Frame streams of heads 0 to 3
+     - One stream a head, head 0 first
+   * - Quad input
+     - ``quad_valid``, ``quad_ready``, ``quad_last``, then ``quad_data[0]`` to
+       ``quad_data[159]`` in bit order
+   * - Frame streams of heads 4 to 7
+     - One stream a head, head 4 first
+
+The frame stream of head *h* is ``frame_valid[h]``, ``frame_ready[h]`` and
+``frame_last[h]``, followed by ``frame_data[32h]`` to ``frame_data[32h+31]`` in
+bit order.
+
+The clock, reset, AHB-Lite and test ports are on the west edge, from south to
+north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - West edge, south to north
+     - Pins, in order
+   * - Clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+   * - AHB-Lite
+     - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, then the buses ``ahb_htrans``, ``ahb_hsize``,
+       ``ahb_haddr``, ``ahb_hwdata`` and ``ahb_hrdata``, each from bit 0 up
+   * - Scan and test
+     - ``scan_en``, ``test_mode``, then ``scan_in[n]`` and ``scan_out[n]`` in
+       turn for chains 0 to 8 (``scan_in[0]``, ``scan_out[0]``,
+       ``scan_in[1]`` and so on)
+
+No pin lies on the north or east edge. ``make pin-order`` lists the routed
+block's pins in ``build/handoff/pin_order.txt`` and checks them against this
+order.
