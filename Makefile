@@ -210,7 +210,7 @@ ci-flow-gate: layout
 
 ci-physical:
 	$(MAKE) --no-print-directory -j1 layout
-	$(MAKE) --no-print-directory -j1 ci-flow-gate ci-early checks test-checks equiv \
+	$(MAKE) --no-print-directory -j1 ci-flow-gate pin-order test-pin-order ci-early checks test-checks equiv \
 	    test-equiv-changed-gate test-equiv-head-changed-gate
 
 ci: setup test-withdrawn-macro check-config
@@ -230,3 +230,36 @@ handoff: layout
 	    $(BUILD)/$(HEAD)/abstract/$(HEAD)_TT.lib $(BUILD)/$(HEAD)/abstract/$(HEAD)_FF.lib $(HANDOFF)/
 	cp constraints/$(TOP).sdc constraints/$(HEAD).sdc flow/pin_order.tcl $(HANDOFF)/
 	@echo "handoff: views in $(HANDOFF)"
+
+# Pin order of the routed top
+#
+# The table is listed from the routed DEF, and the check compares it with the flow's lists, the
+# interface specification and the heads' placement. With only the DEF at hand, as in a copied
+# build, pass -o $(PIN_DEF) so that make does not try to rebuild the layout behind it.
+PIN_DEF := $(BUILD)/$(TOP)/final/$(TOP).def
+PIN_TABLE := $(HANDOFF)/pin_order.txt
+PIN_CHECK = python3 scripts/check_pin_order.py --def $(PIN_DEF) --lef $(BUILD)/$(HEAD)/abstract/$(HEAD).lef \
+    --pin-order flow/pin_order.tcl --head $(HEAD)
+
+.PHONY: pin-order test-pin-order
+$(PIN_TABLE): $(PIN_DEF) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py $< --out $@
+
+pin-order: $(PIN_TABLE)
+	$(PIN_CHECK) $(PIN_TABLE)
+
+# A copy of the table with two data bits of head 1 swapped must fail the check
+PIN_SWAP_CASE := tests/cases/pin_order_swapped
+PIN_SWAP_OUT := $(BUILD)/tests/pin_order_swapped
+
+test-pin-order: $(PIN_TABLE)
+	@mkdir -p $(PIN_SWAP_OUT)
+	@echo "test: pin order check on a copy of $(PIN_TABLE) with frame_data[36] and frame_data[37] swapped"
+	@python3 $(PIN_SWAP_CASE)/swap_pins.py $(PIN_TABLE) 'frame_data[36]' 'frame_data[37]' $(PIN_SWAP_OUT)/pin_order.txt
+	@if $(PIN_CHECK) $(PIN_SWAP_OUT)/pin_order.txt > $(PIN_SWAP_OUT)/check.log 2>&1; then \
+	    cat $(PIN_SWAP_OUT)/check.log; echo "test: FAIL, the pin order check passed the swapped table"; exit 1; \
+	fi
+	@grep -E '^pin order: FAIL, .*frame_data\[3[67]\]' $(PIN_SWAP_OUT)/check.log || \
+	    { cat $(PIN_SWAP_OUT)/check.log; echo "test: FAIL, the pin order check stopped for another reason"; exit 1; }
+	@echo "test: PASS, the pin order check failed the swapped table"

@@ -69,6 +69,7 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make layout` | Runs the layout flow of both levels |
 | `make checks` | Runs the project's own checks (scan shift, SLVT share, four-state reset) |
 | `make cross-partition` | Reports the routed top's clock offset to the heads, the mean arrival that the port budgets count from, and its hold buffers by interface |
+| `make pin-order` | Lists the routed top's pins by edge in `build/handoff/pin_order.txt` and checks their order against the flow's pin order, the interface specification and the heads' placement |
 | `make equiv` | Proves each level's last netlist equal to its RTL |
 | `make signoff` | Rebuilds every level from a clean checkout, runs each level's sign-off with `--record` (the head first), then the project's checks and flat timing |
 | `make pictures` | Draws the routed levels by unit and the top's routing demand at global route into `runs/pictures` |
