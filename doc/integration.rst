@@ -75,7 +75,8 @@ south-edge port registers. Clock your datapath hub with that same arrival at
 every corner, or the 300 ps that the hub takes on its side of each port no
 longer holds. The arrivals below come from the routed block's extracted wires
 with one corner loaded at a time (record 015, measured by ``make
-cross-partition``). The heads' registers drive and capture the ``frame_*``
+cross-partition``). The release run (record 016) built the same layout, byte
+for byte. The heads' registers drive and capture the ``frame_*``
 ports, so their arrival is taken at each head's clock pin plus the insertion
 delay of the head's timing view, and the spread is that over the eight heads.
 
@@ -176,7 +177,7 @@ them with the memory self-test over AHB-Lite (MBIST_START).
 Every register is on a chain, except the first stages of the two reset
 synchronizers, whose flops have an asynchronous reset. ASAP7's scan flop has
 only an inverted output, so a chain may invert. The lengths below are those of
-the routed netlists, traced and shifted by ``make checks`` (record 015).
+the routed netlists, traced and shifted by ``make checks`` (release run, record 016).
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +226,7 @@ out. A real macro's views must bring the following:
   read data at SS, the read path's budget) and with the macros' clock arriving
   about 50 ps ahead of the registers that drive them, for their hold time.
 * A power view. The derived Liberty assumes 0.75 mW per macro at full access
-  and 1.35 GHz (24.06 mW for a head's 32, record 015), in place of the kit's
+  and 1.35 GHz (24.06 mW for a head's 32, record 016), in place of the kit's
   3.76 mW.
 * Supply pins as horizontal M4 bars across the macro, under the head's M5
   straps, as the kit's abstract has them.
@@ -263,7 +264,7 @@ drop is shared as 0.5% inside the head and 2.5% at the block's level.
      - 2.5%
      - 308.84 mW with the eight heads
 
-Both figures come from record 015. The block's drop leaves 0.08% of margin, so
+The figures come from the release run (record 016). The block's drop leaves 0.08% of margin, so
 a denser bump pattern or wider M9 straps are needed before any change that adds
 current.
 
@@ -375,7 +376,7 @@ Frame rate
 ----------
 
 The block is built with ``LANES`` = 8, so each head resamples 8 mirror states a
-cycle (8.000 states a cycle in the bench workload, record 015). One 1920 x
+cycle (8.000 states a cycle in the bench workload, record 016). One 1920 x
 1080 frame takes 259,200 cycles, about 5,200 frames a second at 1.35 GHz. The
 plan allowed 8 to 16 lanes. With 16 lanes a frame would take 129,600 cycles
 (about 10,400 frames a second), but the head synthesized to 48,889 cells against
@@ -399,6 +400,11 @@ Known limitations and open items
 * The block has no LEF abstract or Liberty view of its own.
 * Flat timing across the hierarchy is the project's own script (``make
   flat-timing``), not part of the sign-off command.
-* One draw of the deck's windows and one of the mutants was run on the final
-  layouts. Another head mutant draw (seed 2) left 8 survivors outside the
-  packer and one equivalent mutant, and a third (seed 3) left 5.
+* One draw of the deck's windows was run on the final layouts.
+* Mutants that survived the release run's draw, each without a better test
+  yet: in the head, a stuck ``check_fail[2]`` in the self-test's failure tally
+  (``pg_mbist``), a clock gate held open through its reset term
+  (``u_raster.g_gate[10]``) and one carry bit of the rasterizer's column test
+  (``column_positive``); in the top, none (one proved equivalent). Extra head
+  draws in record 013 (``--seed 2`` and
+  ``--seed 3``) left 8 and 5 survivors outside the packer.

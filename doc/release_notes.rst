@@ -1,0 +1,116 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Miyakodori-PG: the pattern generator for
+eight optical heads, built on ASAP7 for 1.35 GHz with the tile buffers on
+``fakeram7_256x32`` after the 256x64 macro's withdrawal. Both levels are routed
+to GDS and signed off. Every figure below comes from the release run (record
+016), a single ``make signoff`` from a clean clone of commit e5873b9 with an
+empty ``build/``, followed by ``make handoff`` in the same build.
+
+Deliverables
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - RTL of the block and of the head, at full size
+     - ``rtl/``
+   * - Interface and design specifications, integration notes, review findings
+     - ``doc/``
+   * - Reference model and self-checking testbench
+     - ``model/``, ``tb/``
+   * - Constraints of both levels, both modes in each
+     - ``constraints/``
+   * - Layout flow and its settings
+     - ``flow/``, ``tools/``
+   * - Sign-off configuration and limits
+     - ``signoff/``
+   * - GDS, routed netlists, SPEF, the head's abstract and timing views at SS,
+       TT and FF, the SDC of both levels, the pin order and the runs table,
+       with a manifest
+     - ``build/handoff/`` from ``make handoff``
+   * - Run records and pictures
+     - ``runs/``
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.0
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - head 28 checks, top 29 checks, both modes
+   * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
+     - 0 ps or more
+     - head +0.8 ps, top 0.0 ps (lockup latches), flat timing met
+   * - Hold slack at FF, 8 ps uncertainty
+     - 0 ps or more
+     - head +8.9 ps, top +10.4 ps functional and +6.6 ps shift, flat +8.9 ps
+   * - Trajectory to packer
+     - at most 8 cycles
+     - 8 cycles
+   * - Throughput
+     - at least 8.0 states a cycle
+     - 8.000 states a cycle at 8 lanes, one 1920 x 1080 frame in 259,200 cycles
+   * - Self-test
+     - 0 miscompares
+     - 0 over every word of the 256 macros
+   * - Withdrawn 256x64 macro
+     - an instance fails at setup
+     - setup stops on it
+   * - Die
+     - head at most 29,000 um², top at most 286,000 um²
+     - head 28,695 um², top 282,401 um² (911.09 x 309.96 um)
+   * - Static IR drop
+     - head 0.5%, top 2.5%
+     - head 0.37%, top 2.42% from the bumps
+   * - Power, bench workload
+     - 
+     - head 37.49 mW, top 308.84 mW with the eight heads
+   * - SLVT share
+     - at most 28%
+     - 8.93% of the chip's standard cells
+   * - Cells after synthesis
+     - head 36,000, top 30,000 planned
+     - head 36,200, top 48,051
+
+The integration notes (Clocks) give the clock arrival that the hub must meet at
+the south edge at SS, TT and FF, measured on the same layout in record 015.
+
+Open items
+~~~~~~~~~~
+
+* The top carries 15,417 hold buffers, against the 5,000 aimed at. Three
+  quarters lie between the warp's stage 3 and stage 4 registers and in the mesh
+  store (record 012).
+* The margins are thin: the head's setup slack is +0.8 ps at SS, and the top's
+  static drop is 2.42% against 2.5%. Any change that adds delay to the head's
+  broadcast inputs or current to the top needs its own closure.
+* The tile macros are the kit's ``fakeram7_256x32`` abstracts, empty in the
+  GDS, with a typical timing view derated by 10% and a derived power view of
+  0.75 mW each. Real macros must bring the views that the integration notes
+  list.
+* The top has no LEF abstract or Liberty view of its own. It is handed off by
+  its GDS, DEF, netlist and SPEF.
+* The block runs 8 lanes, half the 16 that the plan allowed, at 5,200 frames a
+  second for 1920 x 1080. A 16-lane head would need 36% more cells.
+* Only the default draw of the deck's windows ran on the release layouts.
+* Mutants that survived the release run's draw, each without a better test
+  yet: in the head, a stuck ``check_fail[2]`` in the self-test's failure tally
+  (``pg_mbist``), a clock gate held open through its reset term
+  (``u_raster.g_gate[10]``) and one carry bit of the rasterizer's column test
+  (``column_positive``); in the top, none (one proved equivalent). Extra head
+  draws in record 013 (``--seed 2`` and
+  ``--seed 3``) left 8 and 5 survivors outside the packer.
+* Flat timing across the hierarchy is the project's own script, not a check of
+  the sign-off command.

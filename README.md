@@ -1,5 +1,17 @@
 # Miyakodori-PG
 
+**Release 1.0: signed off.** The release run (record 016), one `make signoff`
+from a clean clone of commit e5873b9 with an empty `build/`, gives SIGNOFF PASS
+for the head `pg_head` (28 checks) and for the top `miyakodori_pg` (29 checks),
+in functional and shift mode. The project's scan, four-state, SLVT, flat-timing
+and withdrawn-macro checks pass in the same run, and every figure below comes
+from it unless its row names another record. `signoff/pending` lists no open
+item. Open, and listed in the release notes (`doc/release_notes.rst`): the top
+carries 15,417 hold buffers against the 5,000 aimed at, the margins are thin
+(head setup +0.8 ps, top static drop 2.42% of 2.5%), the tile macros are the
+kit's abstracts and stay empty in the GDS, and the top has no LEF or Liberty
+view of its own.
+
 Miyakodori-PG is the pattern generator of a direct-imaging writer with eight
 optical heads. It takes fractured convex quadrilaterals from the host on one
 160-bit stream, warps every vertex through a per-panel 8 x 8 bilinear distortion
@@ -8,8 +20,6 @@ Each head rasterizes its swath into a double-buffered 256 x 128 gray tile held
 in 32 256x32 SRAM macros, resamples the tile at the positions of a tilted
 micromirror array, and sends the mirror states on its own 32-bit frame stream.
 You configure it over AHB-Lite. The block is built on ASAP7 for 1.35 GHz.
-
-**Status: signed off.** Both levels are routed to GDS, and the clean sign-off run (record 015) gives SIGNOFF PASS for the head (28 checks) and for the top (29 checks), in both modes, with the project's scan, four-state, SLVT and flat timing checks passing. The top's sign-off ran at commit 4a27a86, after a well-tap fix found by the first top run of that clean build; the head's ran at 5ccd0c8, whose head is the same. `signoff/pending` lists no open item. Margins are thin in two places: the head's setup slack is +0.8 ps and the top's drop is 2.42% against 2.5%. The RTL changed after the freeze in the head's packer and the top's warp, each for a sign-off report (records 011 and 013).
 
 ![Routed top level: eight heads in one row, the hub between heads 3 and 4](runs/pictures/miyakodori_pg_routed.png)
 
@@ -24,21 +34,21 @@ Each figure names the run that gave it (records in `runs/`).
 | Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion | bench `test=workload` |
 | Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault` |
 | Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload` |
-| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +0.8 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 015 |
-| Hold at FF | 8 ps uncertainty | head +8.9 ps, top +10.4 ps functional, +6.6 ps shift (sign-off); flat +8.9 ps in both modes | 015 |
+| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +0.8 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 016 |
+| Hold at FF | 8 ps uncertainty | head +8.9 ps, top +10.4 ps functional, +6.6 ps shift (sign-off); flat +8.9 ps in both modes | 016 |
 | Fabric clock | 400 MHz, asynchronous | met in the top's sign-off timing; crossings bounded to one core period | 008 |
-| Cells | head 36,000, top 30,000 (planned) | head 36,232, top 48,059 (synthesis against the head's view) | 015 |
-| SLVT | at most 28% of cells | head 9.87%, whole chip 8.93% of standard cells (routed) | 015 (`make check-slvt`) |
+| Cells | head 36,000, top 30,000 (planned) | head 36,232, top 48,059 (synthesis against the head's view) | 016 |
+| SLVT | at most 28% of cells | head 9.87%, whole chip 8.93% of standard cells (routed) | 016 (`make check-slvt`) |
 | Partition utilization | 62% at the start | 61.96% | 002 |
 | Logic band density | at most 65% | 48.4% (densest 10 um bin 58.5%) | 002 |
 | Channels between heads | at most 12 um | 4.05 um | 003 |
-| Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.09 x 309.96 um (282,401 um²), 2.94:1 | 015 |
+| Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.09 x 309.96 um (282,401 um²), 2.94:1 | 016 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
-| Static IR drop | 0.5% head, 2.5% top | head 0.37%; top 2.42% from the bumps | 015 |
-| CI from a clean clone | passes | passed in 46 minutes on the state of record 009; the last rehearsal (commit 5ccd0c8) passed the head's function checks, both flow gates and the top's bench and coverage before it was stopped to leave the machine to the top's sign-off | 009, 015 |
-| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | 015 |
+| Static IR drop | 0.5% head, 2.5% top | head 0.37%; top 2.42% from the bumps | 016 |
+| CI from a clean clone | passes | passed in 1,950 s on the landing of record 015 (commit de03507) | 015 |
+| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | 016 |
 
-Power estimates rest on the derived macro Liberty: the head's sign-off run gives 37.49 mW, of which 24.06 mW are the 32 macros at full access, and the top's run gives 308.84 mW with the eight heads. The pictures in `runs/pictures` are made by `make pictures` from the clean run's layouts: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
+Power estimates rest on the derived macro Liberty: the head's sign-off in the release run gives 37.49 mW, of which 24.06 mW are the 32 macros at full access, and the top's run gives 308.84 mW with the eight heads. The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 015, which the release run rebuilt byte for byte: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
 
 The routed head by unit (green rasterizer, yellow gather network, aquamarine quad FIFO, pink lanes, orange self-test, olive trajectory generator, plum packer, blue swath filter and CSR block):
 
@@ -52,6 +62,7 @@ The routed head by unit (green rasterizer, yellow gather network, aquamarine qua
 | `doc/spec.rst` | Design specification: units, memories, clocks, floorplan, budgets |
 | `doc/integration.rst` | Integration notes and hand-off views |
 | `doc/design_review.rst` | Review findings with their fixes and covering tests |
+| `doc/release_notes.rst` | Release notes: deliverables, figures and open items of each release |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/README.rst` | The tools, their versions, and which tool runs each step |
 
