@@ -196,7 +196,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The self-checking testbench of both levels, as the sign-off command runs it
 bench: setup
-	$(MAKE) --no-print-directory ci-function CI_FUNCTION_CHECKS=design,bench
+	$(MAKE) --no-print-directory ci-function CI_FUNCTION_CHECKS=design,bench CI_OUT=$(BUILD)/bench
 ci-function:
 	@for level in $(LEVELS); do \
 	    echo "ci: signoff $(CI_FUNCTION_CHECKS) on $$level"; \

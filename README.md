@@ -37,7 +37,7 @@ Each figure names the run that gave it (records in `runs/`).
 | Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +0.8 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 016 |
 | Hold at FF | 8 ps uncertainty | head +8.9 ps, top +10.4 ps functional, +6.6 ps shift (sign-off); flat +8.9 ps in both modes | 016 |
 | Fabric clock | 400 MHz, asynchronous | met in the top's sign-off timing; crossings bounded to one core period | 008 |
-| Cells | head 36,000, top 30,000 (planned) | head 36,232, top 48,059 (synthesis against the head's view) | 016 |
+| Cells | head 36,000, top 30,000 (planned) | head 36,232, top 48,059 by synthesis against the head's view (36,200 and 48,051 by the sign-off's count) | 016 |
 | SLVT | at most 28% of cells | head 9.87%, whole chip 8.93% of standard cells (routed) | 016 (`make check-slvt`) |
 | Partition utilization | 62% at the start | 61.96% | 002 |
 | Logic band density | at most 65% | 48.4% (densest 10 um bin 58.5%) | 002 |
@@ -73,6 +73,17 @@ OpenROAD, Verilator, KLayout, and the synthesis, layout, simulation and
 equivalence tools that `tools/` names. The sign-off command `signoff` is the
 project's sign-off; only its SIGNOFF PASS counts as signed off.
 
+Before the first build, make `build/` a link to a folder that exists outside
+the checkout, so that build output stays out of the repository:
+
+    mkdir -p /var/cache/$USER/miyakodori-build
+    ln -s /var/cache/$USER/miyakodori-build build
+
+A link to a missing folder stops the first step with `mkdir: cannot create
+directory 'build': File exists`. The layout runs on `LAYOUT_THREADS` (8) and
+synthesis on `THREADS` (4); set either on the make line, and keep them fixed,
+since a run repeats exactly only at the same thread count.
+
 | Command | What it does |
 | --- | --- |
 | `make setup` | Builds the run-time macro set without the withdrawn 256x64 shape |
@@ -84,18 +95,22 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make equiv` | Proves each level's last netlist equal to its RTL |
 | `make signoff` | Rebuilds every level from a clean checkout, runs each level's sign-off with `--record` (the head first), then the project's checks and flat timing |
 | `make handoff` | Gathers the hand-off views of both routed levels into `build/handoff/`, with a manifest |
-| `make bench` | Runs the self-checking testbench at both levels through the sign-off command's bench check |
+| `make bench` | Runs the self-checking testbench on the RTL through the sign-off command's design and bench checks, once for each level: one bench of the whole block, whose head-level run checks `pg_head` inside it |
 | `make pictures` | Draws the routed levels by unit and the top's routing demand at global route into `runs/pictures` |
 | `make ci` | The test command: everything that CI runs on a landing |
 
 ## Hand-off
 
 To build the hand-off views, run `make signoff` and then `make handoff` from a
-clean checkout (on this machine about two and a half hours, most of it the top's
-sign-off run). `make handoff` alone builds both levels' layouts first if they
-are missing, without signing them off. It writes these files into
-`build/handoff/`, and `MANIFEST` there lists each one with the step that
-generated it, the commit and its SHA-256:
+clean checkout (on this machine about two hours, most of it the top's sign-off
+run). `make handoff` alone builds both levels' layouts first if they are
+missing, without signing them off, in about 13 minutes here. It writes these
+files into `build/handoff/`, and `MANIFEST` there lists each one with the step
+that generated it, the commit and its SHA-256. The manifest does not say
+whether the build was signed off: each level's sign-off verdict is the last
+line of its run and is kept in `build/signoff/<level>/report.json`. The GDS
+files carry their write date, so their checksums change with every build even
+where the layout does not.
 
 | Files | Contents |
 | --- | --- |
@@ -106,15 +121,17 @@ generated it, the commit and its SHA-256:
 | `pg_head.lef`, `pg_head_SS.lib`, `pg_head_TT.lib`, `pg_head_FF.lib` | The head's partition abstract and its timing views, one corner a session |
 | `miyakodori_pg.sdc`, `pg_head.sdc` | Constraints of both levels; each reads `SIGNOFF_MODE` (`func` or `shift`) |
 | `pin_order.tcl`, `pin_order.txt` | The placed pin order, and the table of every south and west pin read from the routed top |
-| `runs.rst`, `signoff.csv` | The table of runs and the sign-off runs' figures |
+| `runs.rst`, `signoff.csv` | The table of runs, and the figures that the last sign-off runs with `--record` wrote (committed; `make signoff` rewrites them for this build) |
 
 The integration notes (`doc/integration.rst`) tell you how to use them: the
 clock arrival that your hub must meet, the port budgets, resets, scan chains,
 the tile macros, the supply grid and the known limitations.
 
-Make `build/` a link to a folder outside the checkout (for example under
-`/var/cache`) before you build, so that build output stays out of the
-repository.
+`make bench` needs no layout and takes about 4 minutes. Each level's run ends
+in `SIGNOFF PARTIAL (not signed off)`, as every run of a few checks does, and
+the make command's exit status is the verdict. The output is in
+`build/ci-function-<level>.log`, with each test's log and `report.json` in
+`build/bench/<level>/`.
 
 The tools, their versions and which tool runs each step are in
 `tools/README.rst`. The sign-off command is not part of the project: its checks
