@@ -142,10 +142,46 @@ manifest names commit e5873b9 "with uncommitted changes", which are those rows.
 Against record 015, only the head's cell area (7,597.23 um²) and endpoint count
 (48,622) rows changed, since that record's head rows came from a partial run.
 
+Second draw of the deck
+-----------------------
+
+After the release run, the deck ran again on the same layouts with another
+draw of windows (``--only drc --seed 2``, each with its own ``--out``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 503 s        (head, 64 of 319 windows)
+
+New-user trial
+--------------
+
+A fresh clone of e5873b9 was built by following the README alone. ``make
+handoff`` built both levels and gathered the 17 views with their manifest in
+747 s (``pin order: PASS``, ``handoff: PASS``), with DEF files byte-identical to
+this run's, and ``make bench`` passed the 12 bench runs at both levels in 224 s.
+Nothing failed. The README left out that the ``build/`` link must point to an
+existing folder (a dangling link stops the first step), placed that step after
+the commands, named no thread counts, and did not say what ``make bench`` runs
+or where its output goes; ``make bench`` also shared its output folder with
+CI's function checks. Commit 5960ab5 answers each point. That commit and the
+release record's change only documents and the ``bench`` target, none of them
+an input of the layout or of a sign-off check.
+
+CI rehearsal
+------------
+
+``.ci/run``, the CI entry point, ran with an empty ``HOME`` in a fresh clone of
+5960ab5 from 03:57 to 04:42 (45 minutes) and ended in ``ci: every step
+passed``: the function checks of both levels (the top's mutants 1,926 s), the
+layout of both levels, the flow gates, the hand-off with its pin-order check,
+the swapped-pin test, the early checks, the project's checks and their tests,
+and the equivalence of both routed netlists with the RTL and its two tests on
+changed gates.
+
 What was not run
 ----------------
 
-Only the default draw of the deck's windows and of the mutants ran (``--seed``
-was not given). The top's hold buffers stay at 15,417, against the 5,000 that
-were aimed at. ``make cross-partition`` was not run on this build: its layout is
-the same as record 015's, whose clock arrivals the integration notes give.
+Only the default draw of the mutants ran (``--seed`` was not given). The top's
+hold buffers stay at 15,417, against the 5,000 that were aimed at. ``make
+cross-partition`` was not run on this build: its layout is the same as record
+015's, whose clock arrivals the integration notes give.

@@ -29,11 +29,11 @@ Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| 256x64 macro withdrawn | an instance fails at setup | setup stops on `tests/cases/withdrawn_macro` | `make test-withdrawn-macro` |
+| 256x64 macro withdrawn | an instance fails at setup | setup stops on `tests/cases/withdrawn_macro` | `make test-withdrawn-macro`, 016 |
 | Tile buffers | 2 Mbit on shapes of at most 8 kbit, 2 x 4 interleave | 256 x `fakeram7_256x32` (8 kbit), 32 a head | RTL |
-| Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion | bench `test=workload` |
-| Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault` |
-| Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload` |
+| Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion | bench `test=workload`, 016 |
+| Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault`, 016 |
+| Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload`, 016 |
 | Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +0.8 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 016 |
 | Hold at FF | 8 ps uncertainty | head +8.9 ps, top +10.4 ps functional, +6.6 ps shift (sign-off); flat +8.9 ps in both modes | 016 |
 | Fabric clock | 400 MHz, asynchronous | met in the top's sign-off timing; crossings bounded to one core period | 008 |
@@ -45,7 +45,7 @@ Each figure names the run that gave it (records in `runs/`).
 | Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.09 x 309.96 um (282,401 um²), 2.94:1 | 016 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
 | Static IR drop | 0.5% head, 2.5% top | head 0.37%; top 2.42% from the bumps | 016 |
-| CI from a clean clone | passes | passed in 1,950 s on the landing of record 015 (commit de03507) | 015 |
+| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of 5960ab5 passed in 45 minutes; CI on the landing of record 015 (commit de03507) passed in 1,950 s | 016, 015 |
 | Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | 016 |
 
 Power estimates rest on the derived macro Liberty: the head's sign-off in the release run gives 37.49 mW, of which 24.06 mW are the 32 macros at full access, and the top's run gives 308.84 mW with the eight heads. The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 015, which the release run rebuilt byte for byte: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
