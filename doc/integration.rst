@@ -400,7 +400,8 @@ Known limitations and open items
 * The block has no LEF abstract or Liberty view of its own.
 * Flat timing across the hierarchy is the project's own script (``make
   flat-timing``), not part of the sign-off command.
-* One draw of the deck's windows was run on the final layouts.
+* The deck reads a sample of the windows: two draws on the final layouts
+  (record 016) found no violation, and the rest of the die was not read.
 * Mutants that survived the release run's draw, each without a better test
   yet: in the head, a stuck ``check_fail[2]`` in the self-test's failure tally
   (``pg_mbist``), a clock gate held open through its reset term

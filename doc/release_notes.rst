@@ -104,7 +104,9 @@ Open items
   its GDS, DEF, netlist and SPEF.
 * The block runs 8 lanes, half the 16 that the plan allowed, at 5,200 frames a
   second for 1920 x 1080. A 16-lane head would need 36% more cells.
-* Only the default draw of the deck's windows ran on the release layouts.
+* The deck reads a sample of the windows: two draws on the release layouts
+  (the run's own and ``--seed 2``) found no violation, and the rest of the
+  die was not read.
 * Mutants that survived the release run's draw, each without a better test
   yet: in the head, a stuck ``check_fail[2]`` in the self-test's failure tally
   (``pg_mbist``), a clock gate held open through its reset term

@@ -151,6 +151,12 @@ draw of windows (``--only drc --seed 2``, each with its own ``--out``):
 ::
 
     PASS  drc          3 of 3 items passed, 503 s        (head, 64 of 319 windows)
+    PASS  drc          3 of 3 items passed, 4548 s       (top, 571 of 2,852 windows)
+
+Both draws found no violation outside the rules that stock blocks break too
+(49,608 and 491,885 such markers, not judged). With the release run's own draw,
+the deck has now read 128 of the head's 319 windows and 1,142 of the top's
+2,852, less any window that both draws picked.
 
 New-user trial
 --------------
