@@ -158,6 +158,18 @@ Both draws found no violation outside the rules that stock blocks break too
 the deck has now read 128 of the head's 319 windows and 1,142 of the top's
 2,852, less any window that both draws picked.
 
+Hand-off manifest on bad input
+------------------------------
+
+``scripts/handoff_manifest.py`` was run on three copies of the release hand-off,
+each with one fault, and stopped with exit status 1 on each:
+
+::
+
+    handoff: FAIL, pg_head_FF.lib is missing or empty
+    handoff: FAIL, files without a manifest entry: notes.txt
+    handoff: FAIL, pin_order.tcl is missing or empty
+
 New-user trial
 --------------
 
