@@ -107,12 +107,15 @@ Open items
 * The deck reads a sample of the windows: two draws on the release layouts
   (the run's own and ``--seed 2``) found no violation, and the rest of the
   die was not read.
-* Mutants that survived the release run's draw, each without a better test
-  yet: in the head, a stuck ``check_fail[2]`` in the self-test's failure tally
-  (``pg_mbist``), a clock gate held open through its reset term
-  (``u_raster.g_gate[10]``) and one carry bit of the rasterizer's column test
-  (``column_positive``); in the top, none (one proved equivalent). Extra head
-  draws in record 013 (``--seed 2`` and
-  ``--seed 3``) left 8 and 5 survivors outside the packer.
+* Mutants that survived the release run's draw in the head, without a better
+  test in the bench yet (record 017): a stuck ``check_fail[2]`` in the
+  self-test's failure tally, which a fault in macros 8 to 11 catches, and one
+  carry bit of the rasterizer's column test, which only quads of about 360
+  pixels and more reach. Both tests were written and seen to catch their
+  mutant on a copy, for the next release. The third survivor, a clock gate of
+  the rasterizer held open through its reset term, is equivalent by the
+  argument in record 017, which was not proved formally. The top's draw left
+  no survivor. Extra head draws in record 013 (``--seed 2`` and ``--seed 3``)
+  left 8 and 5 survivors outside the packer.
 * Flat timing across the hierarchy is the project's own script, not a check of
   the sign-off command.

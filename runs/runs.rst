@@ -258,3 +258,13 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 28,695 and 282,401 (die)
      - 016
+   * - Surviving mutants of the release draw, traced on a copy
+     - head
+     - analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 017
