@@ -6,7 +6,7 @@ for the head `pg_head` (28 checks) and for the top `miyakodori_pg` (29 checks),
 in functional and shift mode. The project's scan, four-state, SLVT, flat-timing
 and withdrawn-macro checks pass in the same run, and every figure below comes
 from it unless its row names another record. `signoff/pending` lists no open
-item. Open, and listed in the release notes (`doc/release_notes.rst`): the top
+item. Open, and listed in the release notes: the top
 carries 15,417 hold buffers against the 5,000 aimed at, the margins are thin
 (head setup +0.8 ps, top static drop 2.42% of 2.5%), the tile macros are the
 kit's abstracts and stay empty in the GDS, and the top has no LEF or Liberty
@@ -123,7 +123,7 @@ where the layout does not.
 | `pin_order.tcl`, `pin_order.txt` | The placed pin order, and the table of every south and west pin read from the routed top |
 | `runs.rst`, `signoff.csv` | The table of runs, and the figures that the last sign-off runs with `--record` wrote (committed; `make signoff` rewrites them for this build) |
 
-The integration notes (`doc/integration.rst`) tell you how to use them: the
+The integration notes tell you how to use them: the
 clock arrival that your hub must meet, the port budgets, resets, scan chains,
 the tile macros, the supply grid and the known limitations.
 
