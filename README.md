@@ -6,11 +6,12 @@ for the head `pg_head` (28 checks) and for the top `miyakodori_pg` (29 checks),
 in functional and shift mode. The project's scan, four-state, SLVT, flat-timing
 and withdrawn-macro checks pass in the same run, and every figure below comes
 from it unless its row names another record. `signoff/pending` lists no open
-item. Open, and listed in the release notes: the top
-carries 15,417 hold buffers against the 5,000 aimed at, the margins are thin
-(head setup +0.8 ps, top static drop 2.42% of 2.5%), the tile macros are the
-kit's abstracts and stay empty in the GDS, and the top has no LEF or Liberty
-view of its own.
+item. Open, and listed in the release notes: the top carries 15,417 hold
+buffers against the 5,000 aimed at, the margins are thin (head setup +0.8 ps,
+top static drop 2.42% of 2.5%), two of the head's mutants survived the release
+draw and their tests wait for the next release (record 017), the tile macros
+are the kit's abstracts and stay empty in the GDS, and the top has no LEF or
+Liberty view of its own.
 
 Miyakodori-PG is the pattern generator of a direct-imaging writer with eight
 optical heads. It takes fractured convex quadrilaterals from the host on one
