@@ -74,6 +74,11 @@ if missing:
 # Drop subcells that only the libraries brought in and nothing places
 layout.cleanup()
 
-# Write
-layout.write(gds_path)
+# Write without the library and structure dates
+# KLayout stamps the write time into the GDS header by default, so that every rebuild changes the
+# file's checksum even where the layout does not. The dates are written as zero instead.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_path, save_options)
 print(f"gds: wrote {gds_path}")
