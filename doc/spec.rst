@@ -344,6 +344,56 @@ density give 911.1 um (912.9 um before the warp's constant bits were left out). 
      - M1 to M6
      - M1 to M7, power on M8 and M9
 
+Size of the top
+~~~~~~~~~~~~~~~
+
+The top was planned at about 30,000 cells of its own logic. Synthesis at SS,
+with the heads as blocks, gives 48,059 (release 1.0, run record 016), so the
+plan is corrected to that figure. The sign-off size limit of the top, twice the
+planned 30,000 cells, still holds it. Almost all of the top is registers and
+the warp's multipliers, and the register counts below follow from the
+datapath's widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Register bits
+     - What sets the size
+   * - Warp
+     - 31,253
+     - 5,964
+     - 24 products of a 17-bit difference by a nine-digit radix-4 fraction
+       (16 along x, two rows for each component of each vertex, and 8 along y),
+       all four vertices at once, in carry-save form over ten stages
+       (5,016 full and half adders)
+   * - Mesh store
+     - 7,998
+     - 5,184
+     - two copies of 81 nodes of two 16-bit displacements, and the read
+       multiplexers that pick a cell's four nodes
+   * - CSR hub
+     - 4,635
+     - 1,115
+     - the register bus to the eight heads, registered along the north strip
+       with the same depth to every head, and the top's own registers
+   * - Broadcast
+     - 1,649
+     - 1,089
+     - the warped quad of 160 bits and its control, registered along the north
+       strip to every head
+   * - Quad input, bridge, AHB-Lite slave, resets and the rest
+     - 2,524
+     - 764
+     - the input stage of the 160-bit stream, the clock-crossing bridge and
+       the reset synchronizers
+
+The warp alone exceeds the whole planned figure, and the mesh store's 5,184
+flops are fixed by the mesh that the interface specification defines. The
+figures are read from synthesis's report of cells by unit and its register
+list for commit e5873b9.
+
 RTL freeze
 ----------
 
