@@ -127,9 +127,9 @@ def read_arrivals(name, lines):
 
 
 # Pick one register for every corner
-# Sign-off picks the register nearest the mean in each session, one corner at a time. The register
-# kept here is the one whose early and late arrival lie nearest to that pick's at the worse of SS
-# and FF, since setup takes the reference pin's late arrival and hold its early one.
+# The project's SDC picks the register nearest the mean in each session, one corner at a time. The
+# register kept here is the one whose early and late arrival lie nearest to that pick's at the worse
+# of SS and FF, since setup takes the reference pin's late arrival and hold its early one.
 def pick_reference(clock, by_corner):
     common = set.intersection(*(set(by_corner[corner][clock]["pins"]) for corner in ALL_CORNERS))
     targets = {corner: by_corner[corner][clock]["pins"][by_corner[corner][clock]["chosen"]] for corner in ALL_CORNERS}
@@ -143,7 +143,7 @@ def pick_reference(clock, by_corner):
 
     pin = min(sorted(common), key=gap)
     if gap(pin) > TOLERANCE:
-        raise Stop(f"{clock}: no register lies within {TOLERANCE} ps of sign-off's pick at both SS and FF "
+        raise Stop(f"{clock}: no register lies within {TOLERANCE} ps of the pick at both SS and FF "
                    f"(nearest {pin}, {gap(pin):.3f} ps)")
     rows = []
     for corner in ALL_CORNERS:
@@ -260,15 +260,16 @@ def generate():
                 f"# Layout: {views['netlist']} and {views['spef']} (SHA-256 {spef_sum}...),",
                 "# timed with " + ", ".join(str(lib) for lib in views["macro_libs"]) + " and the kit's cells.",
                 "#",
-                "# The port budgets count from the clock arrival at one reference register. Sign-off picks it in each",
-                "# session, one corner at a time, as the rising-edge register (macros and clock gates left out) whose",
-                "# arrival, midway between early and late, lies nearest the mean of them all. The register kept here is",
-                "# the one whose early and late arrivals lie nearest that pick's at the worse of SS and FF, since setup",
-                f"# counts from the reference pin's late arrival and hold from its early one (within {TOLERANCE} ps at both).",
+                "# The port budgets count from the clock arrival at one reference register. The project's SDC picks it in",
+                "# each timing session, one corner at a time, as the rising-edge register (macros and clock gates left out)",
+                "# whose arrival, midway between early and late, lies nearest the mean of them all. The picks below come",
+                "# from such sessions on the netlist and parasitics above. The register kept here is the one whose early",
+                "# and late arrivals lie nearest the pick's at the worse of SS and FF, since setup counts from the reference",
+                f"# pin's late arrival and hold from its early one (within {TOLERANCE} ps at both).",
                 "#",
-                "# Arrivals are early/late in ps, and the offsets those of the kept register from sign-off's pick.",
+                "# Arrivals are early/late in ps, and the offsets those of the kept register from the pick.",
                 "#",
-                "# Clock       Corner  Mean     Pick early/late     Kept early/late     Offset early/late  Sign-off's pick",
+                "# Clock       Corner  Mean     Pick early/late     Kept early/late     Offset early/late  Picked register",
             ]
             for clock in clocks:
                 pin, rows = pick_reference(clock, by_corner)
@@ -278,7 +279,7 @@ def generate():
                                  f"{arrival[0]:8.3f}/{arrival[1]:8.3f}  {offset[0]:+7.3f}/{offset[1]:+7.3f}    {chosen}")
                 same = len({row[2] for row in rows}) == 1
                 lines.append(f"# {clock}: kept {pin}, "
-                             + ("sign-off's pick at SS, TT and FF" if same else "sign-off's picks differ by corner"))
+                             + ("the pick at SS, TT and FF" if same else "the picks differ by corner"))
                 say(f"{level} {mode}: {clock} reference {pin}, "
                     + ", ".join(f"{row[0]} {row[5][0]:+.3f}/{row[5][1]:+.3f} ps" for row in rows)
                     + (", one pick at every corner" if same else ", the picks differ by corner"))
