@@ -43,7 +43,7 @@ set_propagated_clock [all_clocks]
 set out [open [setting SESSION_OUT] w]
 
 # Clock arrivals at the rising-edge registers, as the port budgets count them
-# Macros and clock gates are no sinks of the tree. The helper's own choice and mean, which takes
+# Macros and clock gates are no sinks of the tree. The SDC's own pick and mean, which take
 # each register midway between its early and late arrival, are written beside them.
 if {$task eq "arrivals"} {
   foreach clock [all_clocks] {
