@@ -5,7 +5,7 @@ import argparse
 import sys
 
 parser = argparse.ArgumentParser(description="Copy a hand-off SDC with the AHB-Lite inputs' maximum delay changed")
-parser.add_argument("sdc", help="functional hand-off SDC of the top")
+parser.add_argument("sdc", help="functional hand-off SDC of the top at one corner")
 parser.add_argument("out", help="copy to write")
 parser.add_argument("--delay", default="1240.0", help="new maximum input delay in ps")
 args = parser.parse_args()
