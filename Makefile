@@ -160,6 +160,7 @@ early: early-head early-top
 include tools/checks.mk
 include tools/equiv.mk
 include flow/flat_timing.mk
+include flow/top_views.mk
 
 # Whole sign-off, the head first since the top takes its views and its run
 #
