@@ -161,6 +161,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include flow/flat_timing.mk
 include flow/handoff_sdc.mk
+include flow/top_views.mk
 
 # Whole sign-off, the head first since the top takes its views and its run
 #
