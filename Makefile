@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all setup synth synth-head synth-top test-withdrawn-macro check-config \
-        early early-head early-top signoff signoff-head signoff-top clean-synth FORCE
+        early early-head early-top signoff signoff-head signoff-top release clean-synth FORCE
 
 include tools/tools.mk
 
@@ -176,6 +176,14 @@ signoff-head: head-layout
 signoff-top: signoff-head top-layout
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
+# Release: both levels' sign-off under the release bars, which compare the run's figures with the
+# committed runs/signoff.csv and accept no open item, then the hand-off views of the same build
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
 signoff:
 	status=0; \
 	$(MAKE) test-withdrawn-macro || status=1; \
@@ -218,8 +226,8 @@ ci-flow-gate: layout
 
 ci-physical:
 	$(MAKE) --no-print-directory -j1 layout
-	$(MAKE) --no-print-directory -j1 ci-flow-gate handoff test-pin-order ci-early checks test-checks equiv \
-	    test-equiv-changed-gate test-equiv-head-changed-gate
+	$(MAKE) --no-print-directory -j1 ci-flow-gate handoff test-pin-order test-top-lef check-handoff-sdc test-handoff-sdc \
+	    check-top-views ci-early checks test-checks equiv test-equiv-changed-gate test-equiv-head-changed-gate
 
 ci: setup test-withdrawn-macro check-config
 	$(MAKE) --no-print-directory -j2 ci-function ci-physical
@@ -230,18 +238,27 @@ ci: setup test-withdrawn-macro check-config
 # The folder is emptied first, so that the manifest describes exactly one build.
 HANDOFF := $(BUILD)/handoff
 
+# The constraints go out one file a level, mode and corner, with the reference registers written
+# in, since the project's own SDC takes them from the sign-off installation's procedures.
+HANDOFF_SDC_FILES = $(foreach level,$(HEAD) $(TOP),$(foreach mode,func shift,$(foreach corner,SS TT FF, \
+    $(BUILD)/$(level)/handoff/$(level)_$(mode)_$(corner).sdc)))
+
 .PHONY: handoff
 handoff: layout
+	$(MAKE) --no-print-directory handoff-sdc top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/$(TOP)/final/$(TOP).gds $(BUILD)/$(TOP)/final/$(TOP).v $(BUILD)/$(TOP)/final/$(TOP).spef \
 	    $(BUILD)/$(TOP)/final/$(TOP).def $(HANDOFF)/
+	cp $(TOP_ABSTRACT)/$(TOP).lef $(TOP_ABSTRACT)/$(TOP)_SS.lib $(TOP_ABSTRACT)/$(TOP)_TT.lib \
+	    $(TOP_ABSTRACT)/$(TOP)_FF.lib $(HANDOFF)/
 	cp $(BUILD)/$(HEAD)/final/$(HEAD).gds $(BUILD)/$(HEAD)/final/$(HEAD).v $(BUILD)/$(HEAD)/final/$(HEAD).spef $(HANDOFF)/
 	cp $(BUILD)/$(HEAD)/abstract/$(HEAD).lef $(BUILD)/$(HEAD)/abstract/$(HEAD)_SS.lib \
 	    $(BUILD)/$(HEAD)/abstract/$(HEAD)_TT.lib $(BUILD)/$(HEAD)/abstract/$(HEAD)_FF.lib $(HANDOFF)/
-	cp constraints/$(TOP).sdc constraints/$(HEAD).sdc flow/pin_order.tcl runs/runs.rst runs/signoff.csv $(HANDOFF)/
+	cp $(HANDOFF_SDC_FILES) flow/pin_order.tcl runs/runs.rst runs/signoff.csv $(HANDOFF)/
 	python3 scripts/pin_table.py $(PIN_DEF) --out $(PIN_TABLE)
 	$(PIN_CHECK) $(PIN_TABLE)
+	$(TOP_LEF_CHECK) --lef $(HANDOFF)/$(TOP).lef
 	python3 scripts/handoff_manifest.py $(HANDOFF) --top $(TOP) --head $(HEAD)
 
 # Pin order of the routed top

@@ -7,11 +7,9 @@ TOP_VIEW_CORNERS = SS TT FF
 TOP_VIEWS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_ABSTRACT)/miyakodori_pg_$(corner).lib) $(TOP_ABSTRACT)/miyakodori_pg.lef
 
 # Timing model of the routed block, one session a corner, and its LEF from the slow corner's
-# The sessions read the routed block's files as they stand and name no layout stage, so that
-# a copied build is never routed again for its views.
-$(TOP_ABSTRACT)/miyakodori_pg_%.lib: flow/top_abstract.tcl flow/load.tcl flow/miyakodori_pg.cfg $(TOP_SDC)
+$(TOP_ABSTRACT)/miyakodori_pg_%.lib: $(TOP_FINAL)/miyakodori_pg.def $(HEAD_ABSTRACT)/pg_head_%.lib \
+    flow/top_abstract.tcl flow/load.tcl flow/miyakodori_pg.cfg $(TOP_SDC)
 	@mkdir -p $(@D)/reports
-	@test -f $(TOP_FINAL)/miyakodori_pg.odb && test -f $(TOP_FINAL)/miyakodori_pg.spef && test -f $(HEAD_ABSTRACT)/pg_head_$*.lib
 	@echo "top views: $* corner, log in $(@D)/top_abstract_$*.log"
 	@DESIGN=miyakodori_pg THREADS=1 CORNER=$* CORNERS="" FLOW_IN=$(abspath $(TOP_FINAL))/miyakodori_pg.odb \
 	OUT=$(abspath $(@D)) SDC=$(abspath $(TOP_SDC)) SPEF=$(abspath $(TOP_FINAL))/miyakodori_pg.spef \
@@ -52,9 +50,9 @@ TOP_VIEWS_CHECK = build/miyakodori_pg/views_check
 TOP_VIEWS_THREADS ?= 1
 top_views_check = $(if $(filter FF,$(1)),hold,setup)
 
-$(TOP_VIEWS_CHECK)/flat/ports_%.txt: scripts/flat_port_slack.tcl scripts/port_slack.tcl $(FLAT_TIMING_HOOK) $(TOP_SDC)
+$(TOP_VIEWS_CHECK)/flat/ports_%.txt: scripts/flat_port_slack.tcl scripts/port_slack.tcl $(FLAT_TIMING_HOOK) $(TOP_SDC) \
+    $(FLAT_HEAD_NETLIST) $(FLAT_HEAD_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	@mkdir -p $(@D)
-	@test -f $(FLAT_TOP_NETLIST) && test -f $(FLAT_TOP_SPEF) && test -f $(FLAT_HEAD_NETLIST) && test -f $(FLAT_HEAD_SPEF)
 	@echo "top views: flat port slack at $*, log in $(@D)/flat_$*.log"
 	@FLAT_CORNER=$* FLAT_CHECK=$(call top_views_check,$*) THREADS=$(TOP_VIEWS_THREADS) FLAT_OUT=$(abspath $(@D)) \
 	FLAT_HEAD_NETLIST=$(abspath $(FLAT_HEAD_NETLIST)) FLAT_HEAD_SPEF=$(abspath $(FLAT_HEAD_SPEF)) \
@@ -64,15 +62,15 @@ $(TOP_VIEWS_CHECK)/flat/ports_%.txt: scripts/flat_port_slack.tcl scripts/port_sl
 	@grep -h "^flat port slack:" $(@D)/flat_$*.log
 
 $(TOP_VIEWS_CHECK)/model/ports_%.txt: $(TOP_ABSTRACT)/miyakodori_pg_%.lib scripts/top_model_slack.tcl scripts/port_slack.tcl \
-    tests/top_views/miyakodori_pg_chip.v tests/top_views/miyakodori_pg_chip.sdc
+    tests/cases/top_views/miyakodori_pg_chip.v tests/cases/top_views/miyakodori_pg_chip.sdc
 	@mkdir -p $(@D)
-	@VIEW_CORNER=$* VIEW_CHECK=$(call top_views_check,$*) VIEW_LIB=$< VIEW_NETLIST=tests/top_views/miyakodori_pg_chip.v \
-	VIEW_ARRIVALS=$(TOP_ABSTRACT)/reports/top_arrival_$*.txt VIEW_SDC=tests/top_views/miyakodori_pg_chip.sdc \
+	@VIEW_CORNER=$* VIEW_CHECK=$(call top_views_check,$*) VIEW_LIB=$< VIEW_NETLIST=tests/cases/top_views/miyakodori_pg_chip.v \
+	VIEW_ARRIVALS=$(TOP_ABSTRACT)/reports/top_arrival_$*.txt VIEW_SDC=tests/cases/top_views/miyakodori_pg_chip.sdc \
 	VIEW_OUT=$(@D) $(PNR) -exit scripts/top_model_slack.tcl > $(@D)/model_$*.log 2>&1 || (tail -20 $(@D)/model_$*.log; exit 1)
 	@grep -h "^model port slack:" $(@D)/model_$*.log
 
 check-top-views: $(TOP_VIEWS) $(foreach corner,SS FF,$(TOP_VIEWS_CHECK)/flat/ports_$(corner).txt $(TOP_VIEWS_CHECK)/model/ports_$(corner).txt) \
-    tests/top_views/named_ports.txt
+    tests/cases/top_views/named_ports.txt
 	python3 scripts/compare_top_views.py --model $(TOP_VIEWS_CHECK)/model --block $(TOP_ABSTRACT)/reports \
-	    --flat $(TOP_VIEWS_CHECK)/flat --libs $(filter %.lib,$(TOP_VIEWS)) --named tests/top_views/named_ports.txt \
+	    --flat $(TOP_VIEWS_CHECK)/flat --libs $(filter %.lib,$(TOP_VIEWS)) --named tests/cases/top_views/named_ports.txt \
 	    --report $(TOP_VIEWS_CHECK)/compare.txt

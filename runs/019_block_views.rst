@@ -62,9 +62,9 @@ to M9.
 Chip check of the model
 -----------------------
 
-``scripts/top_model_slack.tcl`` links ``tests/top_views/miyakodori_pg_chip.v``,
+``scripts/top_model_slack.tcl`` links ``tests/cases/top_views/miyakodori_pg_chip.v``,
 one instance of the model, and times it at SS for setup and at FF for hold
-with ``tests/top_views/miyakodori_pg_chip.sdc``. That file counts each part
+with ``tests/cases/top_views/miyakodori_pg_chip.sdc``. That file counts each part
 once. The clock uncertainty (22.2 and 8 ps on the core clock, 75 and 8 ps on
 the fabric clock) is set on the clocks, since no arc holds it. The 5% derates
 are set on the model's delay arcs only, since its checks hold them already. No
@@ -106,7 +106,7 @@ because the flat run picks one inside a head (683.2 to 787.3 ps at SS). The
 heads' views stand in for their netlists in the block's own timing. A port
 passes within 2 ps of the flat timing, or with its parts named where the model
 is within 2 ps of the block's own timing, or within the bound and reason that
-``tests/top_views/named_ports.txt`` gives it.
+``tests/cases/top_views/named_ports.txt`` gives it.
 
 Results
 -------
@@ -115,7 +115,7 @@ Results
 
     top views: PASS, 533 ports both ways: 75 checks within 2 ps of the flat timing,
     962 named with their reason (model within 2 ps of the block's own timing),
-    27 within the bounds of tests/top_views/named_ports.txt, 2 with no path
+    27 within the bounds of tests/cases/top_views/named_ports.txt, 2 with no path
 
 All values are in ps and add up to the model's slack less the flat slack.
 Negative values mean that the model gives less slack.
@@ -291,7 +291,7 @@ drivers were split off, still on the write data:
 first buffer. The chip's driver takes 24.9 ps into the lumped 19.9 fF and
 gives a 50.6 ps edge, against 16.0 ps and 60.2 ps on the routed wire, and the
 model's table, read at the sharper edge, gives the path up to 4.3 ps less
-delay than the block's own timing. ``tests/top_views/named_ports.txt`` allows
+delay than the block's own timing. ``tests/cases/top_views/named_ports.txt`` allows
 the write data 5 ps for that reason.
 
 LEF check

@@ -26,8 +26,14 @@ generators = {
     f"{head}_SS.lib": "abstract stage (flow/abstract.tcl), SS corner alone in its session",
     f"{head}_TT.lib": "abstract stage (flow/abstract.tcl), TT corner alone in its session",
     f"{head}_FF.lib": "abstract stage (flow/abstract.tcl), FF corner alone in its session",
-    f"{top}.sdc": "committed source (constraints/), mode from SIGNOFF_MODE, func or shift",
-    f"{head}.sdc": "committed source (constraints/), mode from SIGNOFF_MODE, func or shift",
+    f"{top}.lef": "block abstract stage (flow/top_abstract.tcl), from the routed top, checked by scripts/check_top_lef.py",
+    f"{top}_SS.lib": "block abstract stage (flow/top_abstract.tcl), functional mode, SS corner alone in its session",
+    f"{top}_TT.lib": "block abstract stage (flow/top_abstract.tcl), functional mode, TT corner alone in its session",
+    f"{top}_FF.lib": "block abstract stage (flow/top_abstract.tcl), functional mode, FF corner alone in its session",
+    **{f"{level}_{mode}_{corner}.sdc":
+       f"scripts/handoff_sdc.py from constraints/{level}.sdc, {mode} mode, reference pins of the routed "
+       f"{'top' if level == top else 'head'} at {corner}"
+       for level in (top, head) for mode in ("func", "shift") for corner in ("SS", "TT", "FF")},
     "pin_order.tcl": "committed source (flow/), the order that the floorplan places",
     "pin_order.txt": "scripts/pin_table.py from the routed top's DEF, checked by scripts/check_pin_order.py",
     "runs.rst": "committed source (runs/), the table of runs",
