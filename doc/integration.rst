@@ -16,7 +16,8 @@ Hand-off views
 the step that generated it, the commit and a SHA-256 checksum. Run it after
 ``make signoff``, so that the views are those that were signed off. On a clean
 checkout it builds both levels first. Nothing in the list is committed, because
-each view is rebuilt from the sources.
+each view is rebuilt from the sources. Both GDS files are written without a
+date, so a rebuild of the same commit gives the same checksums as its manifest.
 
 .. list-table::
    :header-rows: 1
@@ -34,27 +35,89 @@ each view is rebuilt from the sources.
      - ``miyakodori_pg.def``
    * - Parasitics, extracted with the kit's rules
      - ``miyakodori_pg.spef``, ``pg_head.spef``
+   * - LEF abstract of the block, and its timing model at SS, TT and FF
+       (functional mode)
+     - ``miyakodori_pg.lef``, ``miyakodori_pg_SS.lib``,
+       ``miyakodori_pg_TT.lib``, ``miyakodori_pg_FF.lib``
    * - Partition abstract of the head, and its timing views at SS, TT and FF
      - ``pg_head.lef``, ``pg_head_SS.lib``, ``pg_head_TT.lib``,
        ``pg_head_FF.lib``
-   * - Constraints of both levels
-     - ``miyakodori_pg.sdc``, ``pg_head.sdc``
+   * - Constraints of both levels, one file for each mode and corner
+     - ``miyakodori_pg_func_SS.sdc`` to ``miyakodori_pg_shift_FF.sdc``,
+       ``pg_head_func_SS.sdc`` to ``pg_head_shift_FF.sdc``
    * - Pin order, as placed and as a table read from the routed layout
      - ``pin_order.tcl``, ``pin_order.txt``
    * - Table of runs and the sign-off runs' figures
      - ``runs.rst``, ``signoff.csv``
 
-Each SDC holds both modes. It reads ``SIGNOFF_MODE`` (a Tcl variable, or else
-the environment variable of that name) as ``func`` or ``shift``, defaults to
-``func`` and stops on any other value. Each head timing view was written in a
-session that had only its own corner loaded, from the routed head's extracted
-wires, so the head's clock insertion delay is inside its arcs. The views were
-written from a copy of the head's SDC without its driving cell, since the
-timing model would otherwise add the clock port's driver into every arc.
+Placing the block as a macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's own LEF abstract and Liberty views are not built. The block is
-meant to be placed as a hard macro by its GDS and its DEF, and timed flat from
-its netlists and parasitics, as ``make flat-timing`` does.
+Read ``miyakodori_pg.lef`` after the kit's technology LEF. It gives the
+911.088 x 309.96 um outline, every signal pin at its routed rectangle (M5 on
+the south edge, M4 on the west edge), ``VDD`` and ``VSS`` as the 43 M9 straps
+of each net on which the bumps land, and obstructions over the whole outline
+on M1 to M9. ``make check-top-lef`` compares every pin of the LEF with the
+routed DEF by name, layer and rectangle. The LEF carries no antenna data.
+
+Timing the block as a macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ``miyakodori_pg_<corner>.lib`` with the kit's libraries of the same
+corner, one corner a session. The model was written from the routed block with
+the heads' views and the extracted parasitics, in functional mode, from the
+block's constraints without their driving cell. Its setup and hold arcs at the
+inputs hold the block's clock insertion delay, the register's check and the 5%
+derates. Its clock-to-output arcs hold the insertion delay and the path,
+without derates. No arc holds the clock uncertainty. Set the uncertainty on
+your clocks, derate only the model's delay arcs (``set_timing_derate
+-cell_delay`` on the cell ``miyakodori_pg``), set no clock latency on the
+block's clock pins, and count the port budgets from the mean arrivals in the
+Clocks section below.
+
+The model leaves out the following:
+
+* Scan shift. It covers functional mode only, with ``scan_en`` and
+  ``test_mode`` low, so those two pins have no arcs. Time shift mode from the
+  netlists and parasitics with the shift-mode constraints.
+* Credit for clock paths shared inside the block. The ``frame_*`` outputs
+  come out up to 93 ps pessimistic at SS and 50 ps at FF against flat timing,
+  and ``quad_ready`` and the AHB-Lite outputs up to 37 ps. Every port still
+  meets its budget through the model.
+* The cut scan paths of functional mode. It keeps arcs at ``scan_in[0:7]`` and
+  ``scan_out[0:7]``, since the writer drops exceptions with ``-to``. Cut them
+  at chip level.
+* The routed wire behind each pin, which it lumps into one pin capacitance.
+  At the ``ahb_hwdata`` inputs this puts the model up to 4.3 ps off the
+  block's own timing.
+* Power data. The Liberty area is the cells' area, not the outline.
+
+Run record 019 compares every south-edge and AHB-Lite port's slack through the
+model with the flat timing of the routed block and names each difference with
+its cause.
+
+Constraints
+~~~~~~~~~~~
+
+The project's own SDC of each level holds both modes and takes the reference
+register of its port budgets from the sign-off installation's procedures, so it
+does not load on its own. The hand-off SDC files do. ``make handoff-sdc``
+writes one file for each level, mode and corner from the project's SDC, with
+the mode fixed and the reference register of each clock written in. The
+project's SDC picks, in a session at each corner, the register whose clock
+arrival lies nearest the mean of the port registers, and the pick differs from
+corner to corner. Read the file of the corner that you time, in a session with
+that corner's libraries alone, and the SPEF of the hand-off. Each file ends
+with ``set_propagated_clock [all_clocks]``, since the reference registers only
+mean something on the routed trees. ``make check-handoff-sdc`` times both
+levels at SS and FF in both modes on the hand-off and on the project's SDC and
+compares the worst slacks and every port's slack (record 018).
+
+Each head timing view was written in a session that had only its own corner
+loaded, from the routed head's extracted wires, so the head's clock insertion
+delay is inside its arcs. The views were written from a copy of the head's SDC
+without its driving cell, since the timing model would otherwise add the clock
+port's driver into every arc.
 
 Clocks
 ------
@@ -397,7 +460,8 @@ Known limitations and open items
 * The block carries 15,417 hold buffers, about a third of its own cells. Three
   quarters lie between the warp's stage 3 and stage 4 registers and in the mesh
   store (record 012). They cost area and power, and were not reduced further.
-* The block has no LEF abstract or Liberty view of its own.
+* The block's timing model covers functional mode only and carries no credit
+  for clock paths shared inside the block (see Timing the block as a macro).
 * Flat timing across the hierarchy is the project's own script (``make
   flat-timing``), not part of the sign-off command.
 * The deck reads a sample of the windows: two draws on the final layouts

@@ -268,3 +268,23 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 
      - 
      - 017
+   * - Hand-off SDC per corner, against the project's SDC on the routed levels
+     - head, top
+     - hand-off views
+     - +0.6 head, 0.0 top (flow's extraction)
+     - 
+     - +8.9 head, +10.6 top
+     - 
+     - 
+     - 
+     - 018
+   * - Block LEF and timing model, ports against flat timing
+     - top
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 019
