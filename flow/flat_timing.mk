@@ -37,7 +37,7 @@ $(FLAT)/placed/miyakodori_pg.v $(FLAT)/placed/miyakodori_pg.spef &: $(FLAT_TOP_P
 # Setup at the slow corner and hold at the fast one, in each mode, one session each
 FLAT_MODES := func shift
 
-$(FLAT)/%/flat.log: scripts/flat_timing.tcl $(FLAT_TIMING_HOOK) constraints/miyakodori_pg.sdc \
+$(FLAT)/%/flat.log: scripts/flat_timing.tcl scripts/session.tcl $(FLAT_TIMING_HOOK) constraints/miyakodori_pg.sdc \
     $(FLAT_HEAD_NETLIST) $(FLAT_HEAD_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	@mkdir -p $(@D)
 	@echo "flat timing: $(subst /, mode at ,$*), log in $@"

@@ -50,7 +50,7 @@ TOP_VIEWS_CHECK = build/miyakodori_pg/views_check
 TOP_VIEWS_THREADS ?= 1
 top_views_check = $(if $(filter FF,$(1)),hold,setup)
 
-$(TOP_VIEWS_CHECK)/flat/ports_%.txt: scripts/flat_port_slack.tcl scripts/port_slack.tcl $(FLAT_TIMING_HOOK) $(TOP_SDC) \
+$(TOP_VIEWS_CHECK)/flat/ports_%.txt: scripts/flat_port_slack.tcl scripts/session.tcl scripts/port_slack.tcl $(FLAT_TIMING_HOOK) $(TOP_SDC) \
     $(FLAT_HEAD_NETLIST) $(FLAT_HEAD_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	@mkdir -p $(@D)
 	@echo "top views: flat port slack at $*, log in $(@D)/flat_$*.log"
@@ -61,7 +61,7 @@ $(TOP_VIEWS_CHECK)/flat/ports_%.txt: scripts/flat_port_slack.tcl scripts/port_sl
 	$(PNR) -exit scripts/flat_port_slack.tcl > $(@D)/flat_$*.log 2>&1 || (tail -20 $(@D)/flat_$*.log; exit 1)
 	@grep -h "^flat port slack:" $(@D)/flat_$*.log
 
-$(TOP_VIEWS_CHECK)/model/ports_%.txt: $(TOP_ABSTRACT)/miyakodori_pg_%.lib scripts/top_model_slack.tcl scripts/port_slack.tcl \
+$(TOP_VIEWS_CHECK)/model/ports_%.txt: $(TOP_ABSTRACT)/miyakodori_pg_%.lib scripts/top_model_slack.tcl scripts/session.tcl scripts/port_slack.tcl \
     tests/cases/top_views/miyakodori_pg_chip.v tests/cases/top_views/miyakodori_pg_chip.sdc
 	@mkdir -p $(@D)
 	@VIEW_CORNER=$* VIEW_CHECK=$(call top_views_check,$*) VIEW_LIB=$< VIEW_NETLIST=tests/cases/top_views/miyakodori_pg_chip.v \

@@ -1,15 +1,9 @@
 # Port slack of the flat chip
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "flat port slack: $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] session.tcl]
 
 set corner [setting FLAT_CORNER]
 set check [setting FLAT_CHECK]
-set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [setting THREADS]
 puts "flat port slack: $check at $corner, functional mode"
 
@@ -18,14 +12,7 @@ source [setting FLAT_TIMING_HOOK]
 time_by_tables
 
 # Read the cells and macros of the corner
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
-  }
-}
-foreach lib [setting FLAT_MACRO_LIBS] {
-  read_liberty [string map [list %CORNER% $corner] $lib]
-}
+read_corner_libraries $corner [setting FLAT_MACRO_LIBS]
 
 # Link the top over the head's netlist and read every level's parasitics
 read_verilog [setting FLAT_HEAD_NETLIST]

@@ -1,18 +1,9 @@
 # Flat timing of the chip
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    error "flat timing: $name is not set"
-  }
-  return $default
-}
+source [file join [file dirname [info script]] session.tcl]
 
 set corner [setting FLAT_CORNER]
 set mode [setting FLAT_MODE func]
-set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count [setting THREADS 4]
 puts "flat timing: mode $mode, corner $corner"
 
@@ -21,15 +12,7 @@ source [setting FLAT_TIMING_HOOK]
 time_by_tables
 
 # Read the cells and macros of the session's corner
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]]
-    read_liberty [lindex $files 0]
-  }
-}
-foreach lib [setting FLAT_MACRO_LIBS] {
-  read_liberty [string map [list %CORNER% $corner] $lib]
-}
+read_corner_libraries $corner [setting FLAT_MACRO_LIBS]
 
 # Link the top over the head's own netlist
 # No LEF is read, so the heads are linked from their Verilog and every head instance holds the

@@ -1,17 +1,11 @@
 # Routed level timing session
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "sdc session: $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] session.tcl]
 
 set design [setting SESSION_DESIGN]
 set corner [setting SESSION_CORNER]
 set mode [setting SESSION_MODE]
 set task [setting SESSION_TASK]
-set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 1
 puts "sdc session: $task of $design, $mode mode at $corner"
 
@@ -20,15 +14,7 @@ source [setting FLAT_TIMING_HOOK]
 time_by_tables
 
 # Read the kit's cells and the level's macro views at this corner
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]]
-    read_liberty [lindex $files 0]
-  }
-}
-foreach lib [setting SESSION_MACRO_LIBS] {
-  read_liberty [string map [list %CORNER% $corner] $lib]
-}
+read_corner_libraries $corner [setting SESSION_MACRO_LIBS]
 
 # Link the routed netlist and read its parasitics ahead of the constraints
 read_verilog [setting SESSION_NETLIST]

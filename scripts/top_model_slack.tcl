@@ -1,11 +1,6 @@
 # Port slack through the block's timing model
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "model port slack: $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] session.tcl]
 
 set corner [setting VIEW_CORNER]
 set check [setting VIEW_CHECK]
