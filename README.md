@@ -95,23 +95,29 @@ since a run repeats exactly only at the same thread count.
 | `make pin-order` | Lists the routed top's pins by edge in `build/handoff/pin_order.txt` and checks their order against the flow's pin order, the interface specification and the heads' placement |
 | `make equiv` | Proves each level's last netlist equal to its RTL |
 | `make signoff` | Rebuilds every level from a clean checkout, runs each level's sign-off with `--record` (the head first), then the project's checks and flat timing |
-| `make handoff` | Gathers the hand-off views of both routed levels into `build/handoff/`, with a manifest |
+| `make release` | `make signoff` under the release bars (`--release`, which compares the figures with the committed `runs/signoff.csv` and accepts no open item), then `make handoff` |
+| `make handoff` | Gathers the hand-off views of both routed levels into `build/handoff/`, with a manifest, after writing the block's LEF and timing model and the stand-alone SDC |
+| `make top-views` | Writes the block's LEF abstract and its timing model at SS, TT and FF |
+| `make handoff-sdc` | Writes the hand-off SDC of each level, mode and corner, with the reference registers written in |
+| `make check-handoff-sdc`, `make test-handoff-sdc` | Times both levels on the hand-off and on the project's SDC and compares every port, and sees the comparison fail on a changed budget |
+| `make check-top-lef`, `make test-top-lef` | Compares the block LEF's pins with the routed DEF, and sees the check fail on a moved pin |
+| `make check-top-views` | Times the south-edge and AHB-Lite ports through the block's model and compares them with flat timing |
 | `make bench` | Runs the self-checking testbench on the RTL through the sign-off command's design and bench checks, once for each level: one bench of the whole block, whose head-level run checks `pg_head` inside it |
 | `make pictures` | Draws the routed levels by unit and the top's routing demand at global route into `runs/pictures` |
 | `make ci` | The test command: everything that CI runs on a landing |
 
 ## Hand-off
 
-To build the hand-off views, run `make signoff` and then `make handoff` from a
-clean checkout (on this machine about two hours, most of it the top's sign-off
-run). `make handoff` alone builds both levels' layouts first if they are
-missing, without signing them off, in about 13 minutes here. It writes these
-files into `build/handoff/`, and `MANIFEST` there lists each one with the step
-that generated it, the commit and its SHA-256. The manifest does not say
-whether the build was signed off: each level's sign-off verdict is the last
-line of its run and is kept in `build/signoff/<level>/report.json`. The GDS
-files carry their write date, so their checksums change with every build even
-where the layout does not.
+To build the hand-off views, run `make release` from a clean checkout, which
+runs `make signoff` under the release bars and then `make handoff` (on this
+machine about two hours, most of it the top's sign-off run). `make handoff`
+alone builds both levels' layouts first if they are missing, without signing
+them off. It writes these files into `build/handoff/`, and `MANIFEST` there
+lists each one with the step that generated it, the commit and its SHA-256.
+The manifest does not say whether the build was signed off: each level's
+sign-off verdict is the last line of its run and is kept in
+`build/signoff/<level>/report.json`. Both GDS files are written without a
+date, so a rebuild of the same commit gives the checksums of its manifest.
 
 | Files | Contents |
 | --- | --- |
@@ -119,14 +125,18 @@ where the layout does not.
 | `miyakodori_pg.v`, `pg_head.v` | Routed netlists; the top's instantiates `pg_head` as a module reference |
 | `miyakodori_pg.def` | Routed layout of the top |
 | `miyakodori_pg.spef`, `pg_head.spef` | Extracted parasitics of both levels |
+| `miyakodori_pg.lef` | The block's abstract: outline, signal pins at their routed places, `VDD` and `VSS` on the M9 straps, obstructions |
+| `miyakodori_pg_SS.lib`, `miyakodori_pg_TT.lib`, `miyakodori_pg_FF.lib` | The block's timing model in functional mode, one corner a session |
 | `pg_head.lef`, `pg_head_SS.lib`, `pg_head_TT.lib`, `pg_head_FF.lib` | The head's partition abstract and its timing views, one corner a session |
-| `miyakodori_pg.sdc`, `pg_head.sdc` | Constraints of both levels; each reads `SIGNOFF_MODE` (`func` or `shift`) |
+| `miyakodori_pg_<mode>_<corner>.sdc`, `pg_head_<mode>_<corner>.sdc` | Constraints of both levels for `func` and `shift` at SS, TT and FF, which load with nothing outside the folder |
 | `pin_order.tcl`, `pin_order.txt` | The placed pin order, and the table of every south and west pin read from the routed top |
 | `runs.rst`, `signoff.csv` | The table of runs, and the figures that the last sign-off runs with `--record` wrote (committed; `make signoff` rewrites them for this build) |
 
-The integration notes tell you how to use them: the
-clock arrival that your hub must meet, the port budgets, resets, scan chains,
-the tile macros, the supply grid and the known limitations.
+The integration notes tell you how to use them: how to place and time the
+block from its LEF and model and what the model leaves out, which SDC to read
+at each corner, the clock arrival that your hub must meet, the port budgets,
+resets, scan chains, the tile macros, the supply grid and the known
+limitations.
 
 `make bench` needs no layout and takes about 4 minutes. Each level's run ends
 in `SIGNOFF PARTIAL (not signed off)`, as every run of a few checks does, and
