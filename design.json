@@ -45,7 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault",
+      "+test=mbist_fault +fault_bank=4",
       "+test=mbist_fault +stuck=0",
       "+test=core_reset",
       "+test=fabric_reset",
@@ -53,7 +53,7 @@
       "+test=pending_write",
       "+test=mesh_lines",
       "+test=swap_order",
-      "+test=tile_edges",
+      "+test=tile_edges+far_edges",
       "+test=busy_rules"
     ],
     "timescale": "1ns/1ps"

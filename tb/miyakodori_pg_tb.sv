@@ -132,8 +132,8 @@ module miyakodori_pg_tb;
   int dropped_in_reset;
 
   // Stuck bit for the self-test fault run, in the same macro of every head
-  localparam int FAULT_BANK = 11;
-  localparam int FAULT_HALF = 1;
+  int fault_bank = 11;
+  int fault_half = 1;
   localparam int FAULT_ADDRESS = 8'hA7;
   localparam int FAULT_BIT = 19;
   bit fault_value;
@@ -942,7 +942,7 @@ module miyakodori_pg_tb;
     if (!status[2]) fail("STATUS.MBIST_FAIL clear with a stuck bit");
     for (int h = 0; h < HEADS; h++) begin
       read_check(head_register(h, HEAD_STATUS), 32'hC, 32'h0000_000E);
-      read_check(head_register(h, MBIST_FAIL_WHERE), 32'(2 * FAULT_BANK + FAULT_HALF) | 32'(FAULT_ADDRESS) << 8);
+      read_check(head_register(h, MBIST_FAIL_WHERE), 32'(2 * fault_bank + fault_half) | 32'(FAULT_ADDRESS) << 8);
       read_check(head_register(h, MBIST_FAIL_DATA), want_data);
       read_check(head_register(h, MBIST_FAIL_COUNT), 32'(march_failures(fault_value)));
     end
@@ -1631,6 +1631,38 @@ module miyakodori_pg_tb;
     report_tiles();
   endtask
 
+  task automatic test_far_edges();
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    int window_x [HEADS];
+    int window_y [HEADS];
+    int x [4];
+    int y [4];
+    $display("Quads reaching 400 pixels past the south-east corner, one tile for each vertex order");
+    for (int n = 0; n < MESH_NODES; n++) begin
+      mesh_x[n] = 0;
+      mesh_y[n] = 0;
+    end
+    write_mesh(mesh_x, mesh_y);
+    for (int h = 0; h < HEADS; h++) begin
+      window_x[h] = 4 * CELL + 12288 * h;
+      window_y[h] = CELL + 12288 * h;
+    end
+    write_windows(window_x, window_y);
+    write_geometry(-1, frame_geometry(32, 16, 256 * 240, 256 * 112, 255, 0, 0, 256, 200));
+    commit();
+    for (int order = 0; order < 4; order++) begin
+      for (int h = 0; h < HEADS; h++) begin
+        x = '{window_x[h] + 3840, window_x[h] + 10240, window_x[h] + 10240, window_x[h] + 3840};
+        y = '{window_y[h] + 1792, window_y[h] + 1792, window_y[h] + 8192, window_y[h] + 8192};
+        source.queue.push_back(source.rotated(source.make_quad(x, y), order));
+      end
+      source.queue[$].last = 1'b1;
+    end
+    wait_frames();
+    report_tiles();
+  endtask
+
   task automatic test_busy_rules();
     int head;
     longint start;
@@ -1684,6 +1716,7 @@ module miyakodori_pg_tb;
       "swap_order": test_swap_order();
       "tile_edges": test_tile_edges();
       "busy_rules": test_busy_rules();
+      "far_edges": test_far_edges();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1767,9 +1800,11 @@ module miyakodori_pg_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     if (!$value$plusargs("stuck=%d", fault_value)) fault_value = 1'b1;
+    void'($value$plusargs("fault_bank=%d", fault_bank));
+    void'($value$plusargs("fault_half=%d", fault_half));
     if (test_name == "mbist_fault") begin
       sram_fault_pkg::fault_head = "u_head_";
-      sram_fault_pkg::fault_macro = $sformatf("g_bank[%0d].g_half[%0d].", FAULT_BANK, FAULT_HALF);
+      sram_fault_pkg::fault_macro = $sformatf("g_bank[%0d].g_half[%0d].", fault_bank, fault_half);
       sram_fault_pkg::fault_addr = FAULT_ADDRESS;
       sram_fault_pkg::fault_bit = FAULT_BIT;
       sram_fault_pkg::fault_value = fault_value;
