@@ -48,9 +48,9 @@
       "+test=mbist_fault +fault_bank=4",
       "+test=mbist_fault +stuck=0",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset+north_edges+row_stripes",
       "+test=backpressure+ready_patterns",
-      "+test=pending_write",
+      "+test=pending_write+cut_writes",
       "+test=mesh_lines",
       "+test=swap_order",
       "+test=tile_edges+far_edges",

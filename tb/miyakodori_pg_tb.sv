@@ -130,6 +130,7 @@ module miyakodori_pg_tb;
   longint mbist_first_active;
   longint mbist_started;
   int dropped_in_reset;
+  bit latency_watch;
 
   // Stuck bit for the self-test fault run, in the same macro of every head
   int fault_bank = 11;
@@ -1191,6 +1192,21 @@ module miyakodori_pg_tb;
     return 1'b1;
   endfunction
 
+  // LATENCY holds the measure of the last run, so poll it while runs go
+  task automatic watch_latency();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    while (latency_watch) begin
+      for (int h = 0; h < HEADS && latency_watch; h++) begin
+        read_ok(head_register(h, LATENCY), data);
+        polls++;
+        if (data > 32'd8) fail($sformatf("head %0d LATENCY 0x%08h in mid-frame, more than 8 cycles", h, data));
+      end
+    end
+    $display("  LATENCY polled %0d times in mid-frame", polls);
+  endtask
+
   task automatic test_ready_patterns();
     int tiles;
     int lanes;
@@ -1241,15 +1257,22 @@ module miyakodori_pg_tb;
     // Send every tile at once
     for (int t = 0; t < tiles; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 6, 24, 0, 0, 80, 20);
 
-    // Report each frame once every head has sent it
-    for (int frame = 0; frame < tiles; frame++) begin
-      start = core_cycle;
-      while (!pattern_frames_in(frame + 1) && core_cycle - start < 40000) @(posedge core_clk);
-      line = "";
-      for (int h = 0; h < HEADS; h++) line = {line, $sformatf(" %0d", held_cycles[h])};
-      $display("  frame %0d in from every head by cycle %0d, cycles held a head:%s", frame, core_cycle, line);
-      if (!pattern_frames_in(frame + 1)) break;
-    end
+    // Report each frame once every head has sent it, and watch the latency meanwhile
+    latency_watch = 1'b1;
+    fork
+      begin
+        for (int frame = 0; frame < tiles; frame++) begin
+          start = core_cycle;
+          while (!pattern_frames_in(frame + 1) && core_cycle - start < 40000) @(posedge core_clk);
+          line = "";
+          for (int h = 0; h < HEADS; h++) line = {line, $sformatf(" %0d", held_cycles[h])};
+          $display("  frame %0d in from every head by cycle %0d, cycles held a head:%s", frame, core_cycle, line);
+          if (!pattern_frames_in(frame + 1)) break;
+        end
+        latency_watch = 1'b0;
+      end
+      watch_latency();
+    join
     wait_frames();
     report_tiles();
 
@@ -1392,6 +1415,46 @@ module miyakodori_pg_tb;
     if (!error) fail("mesh write cut by a core reset got OKAY");
     read_check(REG_MESH_PENDING + 16'd4 * 16'd40, 32'h0);
     read_check(REG_MESH_PENDING + 16'd4 * 16'd41, 32'h0);
+  endtask
+
+  // A head write cut by a core reset as it passes the hub must not land
+  //
+  // The reset is asserted 2 to 13 core cycles after the address phase, where it meets the request in
+  // the hub's fan-out to the heads. The request crosses from the fabric clock, so its place in the
+  // fan-out at a given delay moves by a cycle with the phase of the clocks, and each delay is tried
+  // three times. Every head register is back at its reset value after the reset, whether the
+  // write had landed before it or not.
+  task automatic test_cut_writes();
+    logic [31:0] data;
+    bit error;
+    int okay;
+    $display("Writes to every head cut by a core reset 2 to 13 core cycles after their address phase, three times each");
+    okay = 0;
+    for (int trial = 0; trial < 36; trial++) begin
+      fork
+        begin
+          @(posedge fabric_clk);
+          ahb_transfer(1'b1, HEAD_ALL + 16'(THRESHOLD), 32'h10 + 32'(trial), 3'd2, data, error);
+          if (!error) okay++;
+        end
+        begin
+          @(posedge fabric_clk);
+          do @(posedge fabric_clk); while (ahb_hready !== 1'b1);
+          repeat (2 + trial % 12) @(posedge core_clk);
+          #0.2;
+          core_rst_n = 1'b0;
+          core_assert_cycle = core_cycle;
+          core_release_cycle = 64'h7FFF_FFFF;
+          reset_state();
+        end
+      join
+      repeat (4 + trial / 12) @(posedge fabric_clk);
+      release_core_reset();
+      wait_core_reset_at_port();
+      read_check(head_register(2, THRESHOLD), 32'h80);
+      read_check(head_register(5, THRESHOLD), 32'h80);
+    end
+    $display("  %0d of the 36 writes completed before their reset", okay);
   endtask
 
   // Checks that one armed swap lands on the next tile and on no later one
@@ -1663,6 +1726,110 @@ module miyakodori_pg_tb;
     report_tiles();
   endtask
 
+  // Zero mesh, and windows with a tile's width between them, so that every quad reaches one head alone
+  task automatic clear_windows(output int window_x [HEADS], output int window_y [HEADS]);
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    for (int n = 0; n < MESH_NODES; n++) begin
+      mesh_x[n] = 0;
+      mesh_y[n] = 0;
+    end
+    wait_swap_done();
+    write_mesh(mesh_x, mesh_y);
+    for (int h = 0; h < HEADS; h++) begin
+      window_x[h] = 4 * CELL + 8192 * h;
+      window_y[h] = CELL + 4096;
+    end
+    write_windows(window_x, window_y);
+  endtask
+
+  localparam int NORTH_KITES [3] = '{1, 22, 1};
+
+  // The third vertex of each kite lies above the tile, so its y is negative relative to the window.
+  //
+  // Each tile ends in a quad that misses every window, which leaves an empty entry with the last
+  // flag in each quad queue. The middle tile fills 23 entries, so the third tile's first kite lands
+  // in the entry that held the first tile's empty one, and over the three tiles every entry holds
+  // a kite.
+  task automatic test_north_edges();
+    int window_x [HEADS];
+    int window_y [HEADS];
+    int x [4];
+    int y [4];
+    int kite;
+    $display("Kites whose third vertex lies 1 to 8 pixels above the tile, in tiles of 1, 22 and 1 a head");
+    clear_windows(window_x, window_y);
+    write_geometry(-1, frame_geometry(256, 4, 128, 64, 255, 0, 0, 256, 40));
+    commit();
+    kite = 0;
+    for (int tile = 0; tile < 3; tile++) begin
+      for (int k = 0; k < NORTH_KITES[tile]; k++) begin
+        for (int h = 0; h < HEADS; h++) begin
+          int middle;
+          middle = window_x[h] + 16 * (10 * kite + 5) + kite % 7;
+          // Bottom, left, apex, right
+          x = '{middle, middle - 48, middle + 3 * (kite % 5) - 6, middle + 48};
+          y = '{window_y[h] + 112, window_y[h] + 40 + kite % 3, window_y[h] - 16 * (1 + kite % 8) - kite % 11, window_y[h] + 44};
+          source.queue.push_back(source.make_quad(x, y));
+        end
+        kite++;
+      end
+      x = '{window_x[0] - 2048, window_x[0] - 1024, window_x[0] - 1024, window_x[0] - 2048};
+      y = '{window_y[0] + 64, window_y[0] + 64, window_y[0] + 512, window_y[0] + 512};
+      source.queue.push_back(source.make_quad(x, y, 1'b1));
+      wait_frames();
+      wait_heads_idle();
+    end
+    report_tiles();
+  endtask
+
+  // Bars one pixel high on every other row, read by runs whose lanes cross from one row to the next
+  task automatic test_row_stripes();
+    int window_x [HEADS];
+    int window_y [HEADS];
+    int x [4];
+    int y [4];
+    int words_before [HEADS];
+    $display("Bars on alternate pixel rows, read with the mirror rows sloping down and then up, with a slope written in mid-frame");
+    clear_windows(window_x, window_y);
+    commit();
+    for (int tile = 0; tile < 2; tile++) begin
+      // The first frame's pitch of 21/256 pixel keeps the last lanes in the first column of the window
+      if (tile == 0) begin
+        write_geometry(-1, frame_geometry(32, 24, 256 * 16 + 40, 256 * 2 + 56, 20, 31, 37, 256 + 37, 128));
+      end else begin
+        wait_heads_idle();
+        write_geometry(-1, frame_geometry(32, 40, 256 * 16 + 136, 256 * 6 + 200, 255, -32, 0, 256 + 41, 128));
+      end
+      for (int bar = 0; bar < 16; bar++) begin
+        for (int h = 0; h < HEADS; h++) begin
+          x = '{window_x[h], window_x[h] + 16 * 64, window_x[h] + 16 * 64, window_x[h]};
+          y = '{window_y[h] + 32 * bar, window_y[h] + 32 * bar, window_y[h] + 32 * bar + 16, window_y[h] + 32 * bar + 16};
+          source.queue.push_back(source.make_quad(x, y));
+        end
+      end
+      // A bar wider than the tile, with no vertex inside it in x
+      if (tile == 1) begin
+        for (int h = 0; h < HEADS; h++) begin
+          x = '{window_x[h] - 32, window_x[h] + 4096 + 32, window_x[h] + 4096 + 32, window_x[h] - 32};
+          y = '{window_y[h] + 16 * 41, window_y[h] + 16 * 41, window_y[h] + 16 * 42, window_y[h] + 16 * 42};
+          source.queue.push_back(source.make_quad(x, y));
+        end
+      end
+      source.queue[$].last = 1'b1;
+      if (tile == 1) begin
+        // The frame keeps the slope it started with, whatever is written during it
+        for (int h = 0; h < HEADS; h++) words_before[h] = words_received[h];
+        for (int h = 0; h < HEADS; h++) begin
+          while (words_received[h] == words_before[h]) @(posedge core_clk);
+        end
+        write_ok(HEAD_ALL + MIRROR_STEP, {18'b0, 6'd31, 8'd255});
+      end
+      wait_frames();
+    end
+    report_tiles();
+  endtask
+
   task automatic test_busy_rules();
     int head;
     longint start;
@@ -1717,6 +1884,9 @@ module miyakodori_pg_tb;
       "tile_edges": test_tile_edges();
       "busy_rules": test_busy_rules();
       "far_edges": test_far_edges();
+      "north_edges": test_north_edges();
+      "row_stripes": test_row_stripes();
+      "cut_writes": test_cut_writes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1762,6 +1932,7 @@ module miyakodori_pg_tb;
     hold_tiles = 1'b0;
     hold_quads = 1'b0;
     mbist_watch = 1'b0;
+    latency_watch = 1'b0;
     mbist_first_active = -1;
     word_interval = 0;
     mirrors_on = 0;
