@@ -288,3 +288,13 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 
      - 
      - 019
+   * - Bench cases for the surviving mutants, five final draws
+     - head, top
+     - analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 020
