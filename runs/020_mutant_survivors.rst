@@ -469,8 +469,10 @@ for the top passed on the final bench::
 Not checked
 -----------
 
-* The new cases were not run at gate level (``--only gatesim``): the top's two
-  draws held the cores until the end.
+* The new cases ran at gate level only in one ``--only gatesim`` run of each
+  level on the final bench (commit 4911165, each with its own ``--out``),
+  which passed: head 24 of 24 items in 1,460 s, top 24 of 24 in 698 s. The
+  release run repeats it.
 * Of the equivalence arguments, only the ``px_hi`` reset was tried in the
   equivalence tool, with no answer. The others stand on the arguments alone.
 * The early top draw's number 14 was written by hand in all four vertices,
