@@ -466,13 +466,10 @@ Known limitations and open items
   flat-timing``), not part of the sign-off command.
 * The deck reads a sample of the windows: two draws on the final layouts
   (record 016) found no violation, and the rest of the die was not read.
-* Mutants that survived the release run's draw in the head, without a better
-  test in the bench yet (record 017): a stuck ``check_fail[2]`` in the
-  self-test's failure tally, which a fault in macros 8 to 11 catches, and one
-  carry bit of the rasterizer's column test, which only quads of about 360
-  pixels and more reach. Both tests were written and seen to catch their
-  mutant on a copy, for the next release. The third survivor, a clock gate of
-  the rasterizer held open through its reset term, is equivalent by the
-  argument in record 017, which was not proved formally. The top's draw left
-  no survivor. Extra head draws in record 013 (``--seed 2`` and ``--seed 3``)
-  left 8 and 5 survivors outside the packer.
+* The sign-off's mutant draws pass at both levels, and every head survivor of
+  the extra draws is equivalent by argument or out of the bench's reach
+  (record 020). The top's second draw (``--seed 2``) fails its bar with 24 of
+  30 caught. Four of its survivors, in the bridge, the quad input and the
+  fabric reset synchronizer, have no bench case yet, and a fifth, in the swath
+  filter, needs a quad that is not written yet. The equivalence arguments are
+  not proved.
