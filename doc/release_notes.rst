@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the hand-off views and the testbench of Miyakodori-PG, not
+the design. The RTL, the constraints and every placement and routing input are
+those of release 1.0, and both levels' routed layouts are the same, byte for
+byte. Every figure below comes from the release run (record 021), one ``make
+release`` from a clean clone of commit 19c9268 with an empty
+``build/``: ``make signoff`` with both levels' sign-off under the release bars,
+then ``make handoff`` in the same build.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Record
+   * - The hand-off SDC loads with nothing outside ``build/handoff/``: one file
+       for each level, mode and corner, with the reference register of each
+       clock written in. Its slacks equal those of the project's SDC at every
+       port, at SS and FF in both modes.
+     - ``make handoff-sdc``, ``make check-handoff-sdc``
+     - 018
+   * - The block has its own LEF abstract and a timing model at SS, TT and FF
+       in functional mode. The LEF's pins match the routed DEF, and every port
+       through the model is within 2 ps of flat timing or named with its cause.
+     - ``make top-views``, ``make check-top-lef``, ``make check-top-views``
+     - 019
+   * - Both GDS files are written without a date, so a rebuild of a commit
+       gives the checksums of its manifest.
+     - ``flow/stream_gds.py``
+     - 021
+   * - The testbench has cases for the surviving mutants: a stuck bit in macro 9
+       of the self-test, ``far_edges``, ``north_edges``, ``row_stripes``,
+       LATENCY read in mid-frame and ``cut_writes``, chained into four of the
+       twelve runs.
+     - ``tb/``, ``design.json``
+     - 020
+   * - The design specification gives the top's size as the 48,059 cells of
+       synthesis, by unit, in place of the planned 30,000.
+     - Design specification, Sizes and margins
+     - 
+   * - ``make release`` runs the release: sign-off under the release bars, then
+       the hand-off.
+     - ``Makefile``
+     - 021
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.1
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - under the release bars: head 29 checks, top 30 checks, both modes
+   * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
+     - 0 ps or more
+     - head +0.8 ps, top 0.0 ps (lockup latches), flat timing met
+   * - Hold slack at FF, 8 ps uncertainty
+     - 0 ps or more
+     - head +8.9 ps, top +10.4 ps functional and +6.6 ps shift, flat +8.9 ps
+   * - Trajectory to packer
+     - at most 8 cycles
+     - 8 cycles
+   * - Throughput
+     - at least 8.0 states a cycle
+     - 8.000 states a cycle at 8 lanes
+   * - Self-test
+     - 0 miscompares
+     - 0 over every word of the 256 macros
+   * - Withdrawn 256x64 macro
+     - an instance fails at setup
+     - setup stops on it
+   * - Die
+     - head at most 29,000 um², top at most 286,000 um²
+     - head 28,695 um², top 282,401 um²
+   * - Static IR drop
+     - head 0.5%, top 2.5%
+     - head 0.37%, top 2.42% from the bumps
+   * - Power, bench workload
+     - 
+     - head 37.49 mW, top 308.84 mW with the eight heads
+   * - SLVT share
+     - at most 28%
+     - 8.93% of the chip's standard cells
+   * - Mutants caught, sign-off's draw (control)
+     - 85% (70%)
+     - head 96.7% (100%), top 100% (100%)
+   * - Hand-off SDC against the project's SDC
+     - within 0.5 ps
+     - 0.000 ps at every port, SS and FF, both modes (record 018)
+   * - Block model against flat timing
+     - within 2 ps, or named
+     - 75 port checks within 2 ps, the rest named with their cause (record 019)
+   * - GDS rebuilt from the same commit
+     - the manifest's checksums
+     - the same checksums (record 021)
+
+Open items
+~~~~~~~~~~
+
+* The top carries 15,417 hold buffers, against the 5,000 aimed at (record 012).
+* The margins are thin: the head's setup slack is +0.8 ps at SS, and the top's
+  static drop is 2.42% against 2.5%.
+* The block's timing model covers functional mode only, carries no credit for
+  clock paths shared inside the block (the ``frame_*`` outputs read up to
+  93 ps pessimistic at SS), keeps arcs at the scan pins that functional mode
+  cuts, and lumps each pin's wire into one capacitance (``ahb_hwdata`` up to
+  4.3 ps off). The LEF carries no antenna data.
+* The top's second mutant draw (``--seed 2``) fails its bar with 24 of 30
+  caught (record 020). Numbers 4, 15 and 24 and control number 105 have no
+  bench case, number 14 needs a quad with only its fourth vertex west of the
+  tile, and numbers 1 and 11 are equivalent by argument. The sign-off's own
+  draw at both levels passes.
+* Mutants argued equivalent in record 020 are not proved. The one proof tried
+  (the rasterizer's ``px_hi`` reset value) ended with no answer.
+* The bench's simulation time is 35 to 38 s, against the 40 s that the
+  sign-off asks of all runs together.
+* The tile macros are the kit's ``fakeram7_256x32`` abstracts, empty in the
+  GDS, with a typical view derated by 10% and a derived power view.
+* The deck reads a sample of the windows of each layout.
+* Flat timing across the hierarchy is the project's own script, not a check of
+  the sign-off command.
+
 Release 1.0
 -----------
 
