@@ -126,6 +126,10 @@ Open items
   (the rasterizer's ``px_hi`` reset value) ended with no answer.
 * The bench's simulation time is 35 to 38 s, against the 40 s that the
   sign-off asks of all runs together.
+* The block's LEF and timing views name the absolute path of the build in
+  their second line, so their checksums differ between checkouts of one commit
+  (record 021). Every other hand-off file, both GDS files included, rebuilt
+  with the release manifest's checksums.
 * The tile macros are the kit's ``fakeram7_256x32`` abstracts, empty in the
   GDS, with a typical view derated by 10% and a derived power view.
 * The deck reads a sample of the windows of each layout.

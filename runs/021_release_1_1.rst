@@ -164,6 +164,12 @@ in that build gave the same checksums again:
 Against release 1.0's GDS files, which carried dates, only the date records
 differ: KLayout's layout comparison finds the head's two files equal.
 
+A second build of commit 19c9268, the CI rehearsal below in another checkout,
+gave both GDS files and every other file of the manifest with the release
+run's checksums, except the block's LEF and its three timing views. Those four
+differ only in their second line, which names the absolute path of the build
+that they were written from.
+
 Manifest
 --------
 
@@ -209,10 +215,28 @@ The hand-off SDC and block-view comparisons (records 018 and 019) are not part
 of ``make release`` and ran on the working build, whose routed layouts are
 byte-identical to this run's.
 
+CI rehearsal
+------------
+
+``.ci/run``, the CI entry point, ran with an empty ``HOME`` in a fresh clone
+of 19c9268 from 12:08:34 to 12:40:31 (32 minutes), after the release run, and
+ended in ``ci: every step passed``. It ran the function checks of both levels
+(the top's mutants in 1,130 s), the layout of both levels, the flow gates, the
+hand-off with its pin-order and LEF checks, the swapped-pin, moved-pin and
+changed-budget tests, the hand-off SDC comparison, the block model's
+comparison, the early checks, the project's checks and their tests, and the
+equivalence of both routed netlists with the RTL and its two tests on changed
+gates::
+
+    handoff: PASS, 31 files in build/handoff, manifest written
+    handoff sdc: PASS, 6968 figures in 8 comparisons within 0.5 ps, largest port difference 0.000 ps at miyakodori_pg shift FF port scan_out[8] output hold
+    top views: PASS, 533 ports both ways: 75 checks within 2 ps of the flat timing, 962 named with their reason (model within 2 ps of the block's own timing), 27 within the bounds of tests/cases/top_views/named_ports.txt, 2 with no path
+    ci: every step passed
+
 What was not run
 ----------------
 
 Only the sign-off's default mutant draw ran here. The extra draws of record 020
 ran on the working build with their own ``--out``. The top's hold buffers stay
-at 15,417. ``make cross-partition`` and ``make check-top-views`` were not run on
-this build.
+at 15,417. ``make cross-partition`` was not run on this build, and ``make
+check-top-views`` ran only in the CI rehearsal.

@@ -51,7 +51,7 @@ Each figure names the run that gave it (records in `runs/`).
 | Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.09 x 309.96 um (282,401 um²), 2.94:1 | 021 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
 | Static IR drop | 0.5% head, 2.5% top | head 0.37%; top 2.42% from the bumps | 021 |
-| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of 5960ab5 passed in 45 minutes; CI on the landing of record 015 (commit de03507) passed in 1,950 s | 016, 015 |
+| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of the release commit 19c9268 passed in 32 minutes | 021 |
 | Mutants, sign-off's draw | 85% of all, 70% of control | head 96.7% (control 100%), top 100% (100%); extra draws in record 020 | 021, 020 |
 | Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 018 |
 | Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 75 port checks within 2 ps, the rest named with their cause | 019, 021 |
