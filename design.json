@@ -47,13 +47,13 @@
       "+test=mbist",
       "+test=mbist_fault +fault_bank=4",
       "+test=mbist_fault +stuck=0",
-      "+test=core_reset",
-      "+test=fabric_reset+north_edges+row_stripes",
+      "+test=core_reset+reset_skid",
+      "+test=fabric_reset+slave_reset_end+north_edges+row_stripes",
       "+test=backpressure+ready_patterns",
-      "+test=pending_write+cut_writes",
+      "+test=pending_write+cut_writes+late_answer",
       "+test=mesh_lines",
       "+test=swap_order",
-      "+test=tile_edges+far_edges",
+      "+test=tile_edges+far_edges+west_kites",
       "+test=busy_rules"
     ],
     "timescale": "1ns/1ps"

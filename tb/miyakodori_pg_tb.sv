@@ -1726,8 +1726,10 @@ module miyakodori_pg_tb;
     report_tiles();
   endtask
 
-  // Zero mesh, and windows with a tile's width between them, so that every quad reaches one head alone
-  task automatic clear_windows(output int window_x [HEADS], output int window_y [HEADS]);
+  // Zero mesh, and windows with a tile's width between them, so that every quad reaches one head alone.
+  // With west_room, the first window starts that many units east of the mesh cell's edge, so that a
+  // quad may reach west of its window and still lie inside the cell.
+  task automatic clear_windows(output int window_x [HEADS], output int window_y [HEADS], input int west_room = 0);
     int mesh_x [MESH_NODES];
     int mesh_y [MESH_NODES];
     for (int n = 0; n < MESH_NODES; n++) begin
@@ -1737,7 +1739,7 @@ module miyakodori_pg_tb;
     wait_swap_done();
     write_mesh(mesh_x, mesh_y);
     for (int h = 0; h < HEADS; h++) begin
-      window_x[h] = 4 * CELL + 8192 * h;
+      window_x[h] = 4 * CELL + west_room + 8192 * h;
       window_y[h] = CELL + 4096;
     end
     write_windows(window_x, window_y);
@@ -1791,7 +1793,7 @@ module miyakodori_pg_tb;
     int y [4];
     int words_before [HEADS];
     $display("Bars on alternate pixel rows, read with the mirror rows sloping down and then up, with a slope written in mid-frame");
-    clear_windows(window_x, window_y);
+    clear_windows(window_x, window_y, 8192);
     commit();
     for (int tile = 0; tile < 2; tile++) begin
       // The first frame's pitch of 21/256 pixel keeps the last lanes in the first column of the window
@@ -1828,6 +1830,185 @@ module miyakodori_pg_tb;
       wait_frames();
     end
     report_tiles();
+  endtask
+
+  // A kite across each window whose one west vertex lies left of the window and whose other three lie
+  // right of it, so that only the west vertex shows that the quad reaches the window in x. Each
+  // head gets four kites, with the west vertex first, second, third and fourth in turn, on rows
+  // 0 to 3, 8 to 11, 16 to 19 and 24 to 27 of the window. A quad that misses every window ends the
+  // tile, so that every kite is an ordinary entry.
+  task automatic test_west_kites();
+    int window_x [HEADS];
+    int window_y [HEADS];
+    int x [4];
+    int y [4];
+    $display("Kites with one vertex west of the window and three east of it, each vertex in turn");
+    clear_windows(window_x, window_y, 8192);
+    write_geometry(-1, frame_geometry(32, 32, 256 * 16, 128, 255, 0, 0, 256, 128));
+    commit();
+    for (int k = 0; k < 4; k++) begin
+      for (int h = 0; h < HEADS; h++) begin
+        int top;
+        top = window_y[h] + 16 * 8 * k;
+        // Top, right, bottom, west
+        x = '{window_x[h] + 4096 + 32, window_x[h] + 4096 + 64, window_x[h] + 4096 + 32, window_x[h] - 3000};
+        y = '{top, top + 32, top + 64, top + 32};
+        source.queue.push_back(source.rotated(source.make_quad(x, y), 3 - k));
+      end
+    end
+    x = '{window_x[0] - 6000, window_x[0] - 5000, window_x[0] - 5000, window_x[0] - 6000};
+    y = '{window_y[0] + 64, window_y[0] + 64, window_y[0] + 512, window_y[0] + 512};
+    source.queue.push_back(source.make_quad(x, y, 1'b1));
+    wait_frames();
+    report_tiles();
+  endtask
+
+  // Core reset while quads wait in the input's skid buffer
+  //
+  // Every head's receiver holds ready low. Three short tiles fill each head's two tile buffers and
+  // start its rasterizer on a third, and the quads of a long open tile that follows fill the quad
+  // queues and the path from the input, until quad_ready stays low with a quad presented. The
+  // reset asserts just after the skid buffer has filled again. The quad presented through the
+  // reset is taken in the first cycle after the reset ends, which it is only if the skid buffer
+  // came out of the reset empty. A tile written after the reset then closes the open one, and what
+  // follows is checked against the model, which discards everything taken before the reset.
+  task automatic test_reset_skid();
+    int saved_percent [HEADS];
+    int low_cycles;
+    longint start;
+    $display("Core reset while quads wait behind heads that hold ready low");
+    for (int h = 0; h < HEADS; h++) saved_percent[h] = ready_percent[h];
+    wait_heads_idle();
+    setup_traffic(32, 2, 64);
+    for (int h = 0; h < HEADS; h++) ready_percent[h] = 0;
+    for (int t = 0; t < 3; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 1, 6, 2, 2, 30, 4);
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 20, 6, 2, 2, 30, 4);
+    source.queue[$].last = 1'b0;
+    low_cycles = 0;
+    start = core_cycle;
+    while (low_cycles < 200) begin
+      @(posedge core_clk);
+      if (presenting && quad_ready === 1'b0) low_cycles++;
+      else low_cycles = 0;
+      if (core_cycle - start > 40000) begin
+        fail("quad_ready did not stay low behind the stalled heads");
+        break;
+      end
+    end
+    $display("  input stalled after %0d core cycles with %0d quads left in the host", core_cycle - start, source.queue.size());
+    if (source.queue.size() == 0) fail("the host ran out of quads before the input stalled");
+    // The rasterizers still take a quad of the open tile now and then, which lets a few quads
+    // through and refills the skid buffer. Reset just after such a refill, while the skid buffer
+    // is full and the next quad is far off.
+    start = core_cycle;
+    while (quad_ready !== 1'b1 && core_cycle - start < 4000) @(posedge core_clk);
+    while (quad_ready === 1'b1 && core_cycle - start < 4000) @(posedge core_clk);
+    if (core_cycle - start >= 4000) fail("the stalled input let no quad through in 4000 core cycles");
+    repeat (3) @(posedge core_clk);
+    hold_quads = 1'b1;
+    core_reset_pulse(12);
+    source.queue.delete();
+    for (int h = 0; h < HEADS; h++) frames_at_reset[h] = frames_received[h];
+    for (int h = 0; h < HEADS; h++) ready_percent[h] = saved_percent[h];
+    while (presenting) @(posedge core_clk);
+    if (last_accept_cycle != core_reset_end() + 1) fail($sformatf("the quad presented through the core reset was taken %0d cycles after the reset ended, not 1",
+                                                                  last_accept_cycle - core_reset_end()));
+    wait_core_reset_at_port();
+    write_geometry(-1, frame_geometry(32, 4, 256 * 4, 256 * 4, 255, 0, 0, 256, 128));
+    hold_quads = 1'b0;
+    source.queue_tile(model.window_pending_x, model.window_pending_y, 2, 10, 2, 2, 30, 8);
+    wait_frames();
+    setup_traffic(32, 4, 64);
+    for (int t = 0; t < 2; t++) source.queue_tile(model.window_pending_x, model.window_pending_y, 3, 10, 2, 2, 30, 8);
+    wait_frames();
+    check_frame_counts_after_reset();
+  endtask
+
+  // The AHB-Lite slave stays in reset for FABRIC_SLAVE_END fabric_clk cycles after fabric_rst_n
+  // rises. A transfer whose address phase falls on the last edge of these is ignored with OKAY;
+  // the one on the next edge is served, and gets ERROR while the bridge halves are still in reset.
+  task automatic test_slave_reset_end();
+    logic [31:0] data;
+    bit error;
+    $display("Transfers in the last cycle of a fabric reset and in the first cycle after it");
+    for (int late = 0; late < 2; late++) begin
+      fabric_reset_pulse(3);
+      // The pulse returns just after the edge before the first that sees fabric_rst_n high, and the
+      // driver presents at once, for the address phase at the next edge
+      repeat (FABRIC_SLAVE_END - 1 + late) @(posedge fabric_clk);
+      ahb_transfer(1'b1, head_register(1, THRESHOLD), 32'h5A + 32'(late), 3'd2, data, error);
+      if (late == 0 && error) fail("write in the last cycle of the fabric reset got ERROR");
+      if (late == 1 && !error) fail("write in the first cycle after the slave left the fabric reset, with the bridge in reset, got OKAY");
+      wait_fabric_reset_at_port();
+      read_check(head_register(1, THRESHOLD), 32'(model.geometry[1].threshold));
+    end
+  endtask
+
+  // A fabric reset abandons a head read that the core half has issued, and a second read follows
+  // as soon as the bridge leaves the reset, while the hub still serves the first. The second read
+  // must return its own register, however late the hub answers the first. The core clock runs at
+  // 5 ns here, the slowest that the specification allows, so that the fabric's side of the
+  // crossing takes fewer core cycles than the hub takes to answer a head read. The reset is
+  // asserted 6 to 13 core cycles after the first read's address phase.
+  task automatic test_late_answer();
+    logic [31:0] data;
+    bit error;
+    bit answered;
+    int first_head;
+    int second_head;
+    real late_period;
+    if (!$value$plusargs("late_period_ns=%f", late_period)) late_period = 5.0;
+    $display("Head reads abandoned by a fabric reset, each followed at once by a read of another head, with the core at %0.1f ns", late_period);
+    write_ok(head_register(1, THRESHOLD), 32'h21);
+    write_ok(head_register(6, THRESHOLD), 32'h66);
+    @(posedge core_clk);
+    core_period = late_period;
+    repeat (4) @(posedge core_clk);
+    for (int trial = 0; trial < 8; trial++) begin
+      first_head = trial % 2 == 0 ? 1 : 6;
+      second_head = 7 - first_head;
+      fork
+        begin
+          @(posedge fabric_clk);
+          ahb_transfer(1'b0, head_register(first_head, THRESHOLD), 32'h0, 3'd2, data, error);
+        end
+        begin
+          @(posedge fabric_clk);
+          do @(posedge fabric_clk); while (ahb_hready !== 1'b1);
+          repeat (6 + trial) @(posedge core_clk);
+          #0.2;
+          fabric_rst_n = 1'b0;
+          fabric_release_cycle = 64'h7FFF_FFFF;
+        end
+      join
+      release_fabric_reset();
+      // Transfers are ignored with OKAY until the slave leaves the reset, and get ERROR until the
+      // fabric half has seen the core half awake; the read starts at the first edge that serves it
+      repeat (FABRIC_SLAVE_END + 1) @(posedge fabric_clk);
+      answered = 1'b0;
+      fork
+        begin
+          retry_until_okay(head_register(second_head, THRESHOLD), data);
+          answered = 1'b1;
+        end
+        begin
+          repeat (2000) @(posedge fabric_clk);
+        end
+      join_any
+      disable fork;
+      if (!answered) begin
+        fail($sformatf("read of head %0d after the abandoned read of head %0d got no answer in 2000 fabric cycles", second_head, first_head));
+        $display("BENCH FAIL: %0d errors", results.errors);
+        $finish;
+      end
+      check_value($sformatf("head %0d THRESHOLD after an abandoned read of head %0d", second_head, first_head), data,
+                  32'(model.geometry[second_head].threshold));
+    end
+    @(posedge core_clk);
+    core_period = 0.7407;
+    repeat (4) @(posedge core_clk);
+    read_check(head_register(1, THRESHOLD), 32'h21);
+    read_check(head_register(6, THRESHOLD), 32'h66);
   endtask
 
   task automatic test_busy_rules();
@@ -1887,6 +2068,10 @@ module miyakodori_pg_tb;
       "north_edges": test_north_edges();
       "row_stripes": test_row_stripes();
       "cut_writes": test_cut_writes();
+      "west_kites": test_west_kites();
+      "reset_skid": test_reset_skid();
+      "slave_reset_end": test_slave_reset_end();
+      "late_answer": test_late_answer();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
