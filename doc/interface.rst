@@ -29,15 +29,22 @@ Clocks and resets
      - in
      - Fabric reset, active low. Asserted asynchronously, released through a synchronizer.
 
-A core reset reaches every core register, in the top and in every head, within
-7 ``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
+A core reset reaches every core register, in the top and in every head, within 7
+``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
 cycles after ``core_rst_n`` rises. Outputs are not defined before the reset has
-reached them. A fabric reset takes effect within one ``fabric_clk`` cycle. The AHB-Lite slave
-leaves it 4 ``fabric_clk`` cycles after ``fabric_rst_n`` rises, but the two halves of the
-bridge take longer, because each must see the other leave reset through a
-synchronizer. Until then an access completes with ERROR and has no effect. The
-fabric reset has ended, as seen at the AHB-Lite port, at the latest 16
-``fabric_clk`` cycles after ``fabric_rst_n`` rises. You can reset one domain alone:
+reached them. A fabric reset takes effect within one ``fabric_clk`` cycle. The
+AHB-Lite slave leaves it 4 ``fabric_clk`` cycles after ``fabric_rst_n`` rises,
+but the two halves of the bridge take longer, because each must see the other
+leave reset through a synchronizer. Until then an access completes with ERROR
+and has no effect. The fabric reset has ended, as seen at the AHB-Lite port, at
+the latest 16 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. The counts in
+``fabric_clk`` cycles in this section hold with ``core_clk`` at 1.35 GHz. The
+block also runs with ``core_clk`` as slow as 200 MHz (period 5 ns) beside
+``fabric_clk`` at 400 MHz: the counts that depend on the core clock then grow,
+and the rules below hold. Slower than that, a fabric reset may end in the fabric
+half before the core half has seen it, and the first access after it can then
+return the answer of the access that the reset abandoned. You can reset one
+domain alone:
 
 * A core reset clears every core register, both mesh copies and every head. The
   tile buffers are marked empty, queued quads are discarded and frames in
