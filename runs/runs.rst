@@ -308,3 +308,13 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 28,695 and 282,401 (die)
      - 021
+   * - Bench cases for the top's last survivors, five draws
+     - head, top
+     - analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 022
