@@ -124,7 +124,13 @@ Clocks
 
 ``core_clk`` (1.35 GHz, 740.7 ps) and ``fabric_clk`` (400 MHz, 2,500 ps) enter
 on the west edge and are asynchronous to each other. Both must run in
-functional use. In scan shift both run at 100 MHz.
+functional use. In scan shift both run at 100 MHz. A slower ``core_clk`` is
+allowed down to 200 MHz (5 ns) beside ``fabric_clk`` at 400 MHz, as the
+interface specification says (Clocks and resets). Below that, a fabric reset
+can end in the bridge's fabric half before its core half has seen it, and the
+first AHB-Lite access after the reset can return the answer of the access that
+the reset abandoned: the bench's ``late_answer`` passes with the core clock at
+up to 10 ns and fails from 11 ns (record 022).
 
 The core clock runs on a spine of repeaters along the north strip to a root
 beside the hub. From there, halves of equal wire length and buffer count reach
@@ -466,10 +472,14 @@ Known limitations and open items
   flat-timing``), not part of the sign-off command.
 * The deck reads a sample of the windows: two draws on the final layouts
   (record 016) found no violation, and the rest of the die was not read.
-* The sign-off's mutant draws pass at both levels, and every head survivor of
-  the extra draws is equivalent by argument or out of the bench's reach
-  (record 020). The top's second draw (``--seed 2``) fails its bar with 24 of
-  30 caught. Four of its survivors, in the bridge, the quad input and the
-  fabric reset synchronizer, have no bench case yet, and a fifth, in the swath
-  filter, needs a quad that is not written yet. The equivalence arguments are
-  not proved.
+* The sign-off's mutant draws pass at both levels, and so do the extra draws:
+  the head's with ``--seed 2`` and ``--seed 3`` and the block's with ``--seed
+  2``, which rose from 24 to 27 of 30 with the bench cases of record 022. Every
+  survivor is equivalent by argument, out of the bench's reach through the
+  block, or shows only with ``test_mode`` high (records 020 and 022). The
+  equivalence arguments are not proved.
+* With a slow ``core_clk`` the bridge can return a stale answer to the first
+  access after a fabric reset. The bench saw it with the core clock at 11 ns
+  and slower, not at 10 ns or faster, over eight phases of the reset (record
+  022). The specification allows 200 MHz and faster, with margin to what
+  passed, and the design is unchanged.
