@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 changes the testbench, the interface specification and the block's
+views, not the design. The RTL, the constraints and every placement and routing
+input are those of releases 1.0 and 1.1, and both levels' routed layouts are
+the same, byte for byte. Every figure below comes from the release run (record
+023), one ``make release`` from a clean clone of commit 8ef0104 with an empty
+``build/``: ``make signoff`` with both levels' sign-off under the release bars,
+then ``make handoff`` in the same build.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Record
+   * - Four bench cases for the top's last reachable mutant survivors:
+       ``west_kites``, ``slave_reset_end``, ``late_answer`` and
+       ``reset_skid``, chained into four of the twelve runs. Each fails with
+       its hand-written mutant and passes on the design. The top's second
+       mutant draw (``--seed 2``) now passes its bar with 27 of 30.
+     - ``tb/``, ``design.json``
+     - 022
+   * - ``row_stripes`` keeps its wide bar inside one mesh cell, as the
+       interface specification asks of every quad.
+     - ``tb/``
+     - 022
+   * - The interface specification says that the fabric-cycle counts of a
+       reset hold at the 1.35 GHz core clock, that the block runs with the
+       core clock as slow as 200 MHz, and what a fabric reset can do to the
+       first access below that. The integration notes say the same.
+     - Interface specification, Clocks and resets; integration notes, Clocks
+     - 022
+   * - The block's LEF and timing models name their sources by their path
+       inside the project, so that they rebuild to the same bytes from any
+       checkout.
+     - ``flow/top_abstract.tcl``
+     - 022, 023
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.2
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - under the release bars: head 29 checks, top 30 checks, both modes
+   * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
+     - 0 ps or more
+     - head +0.8 ps, top 0.0 ps (lockup latches), flat timing met
+   * - Hold slack at FF, 8 ps uncertainty
+     - 0 ps or more
+     - head +8.9 ps, top +10.4 ps functional and +6.6 ps shift, flat +8.9 ps
+   * - Trajectory to packer
+     - at most 8 cycles
+     - 8 cycles
+   * - Throughput
+     - at least 8.0 states a cycle
+     - 8.000 states a cycle at 8 lanes
+   * - Self-test
+     - 0 miscompares
+     - 0 over every word of the 256 macros
+   * - Withdrawn 256x64 macro
+     - an instance fails at setup
+     - setup stops on it
+   * - Die
+     - head at most 29,000 um², top at most 286,000 um²
+     - head 28,695 um², top 282,401 um²
+   * - Static IR drop
+     - head 0.5%, top 2.5%
+     - head 0.37%, top 2.42% from the bumps
+   * - Power, bench workload
+     - 
+     - head 37.49 mW, top 308.84 mW with the eight heads
+   * - SLVT share
+     - at most 28%
+     - 8.93% of the chip's standard cells
+   * - Mutants caught, sign-off's draw (control)
+     - 85% (70%)
+     - head 100% (100%), top 100% (100%)
+   * - Mutants caught, extra draws (control)
+     - 85% (70%)
+     - head ``--seed 2`` 93.3% (80%), ``--seed 3`` 90% (100%); top ``--seed
+       2`` 90% (90%) (record 022)
+   * - Bench simulation time, all twelve runs
+     - 
+     - head 32.3 s, top 33.8 s
+   * - CI from a clean clone
+     - passes
+     - ``.ci/run`` with an empty ``HOME`` passed on 8ef0104 in 23 minutes
+   * - GDS and block views rebuilt from the same commit
+     - the manifest's checksums
+     - the same checksums from the release run and the CI rehearsal, in two
+       checkouts (record 023)
+
+Open items
+~~~~~~~~~~
+
+* The top carries 15,417 hold buffers, against the 5,000 aimed at (record 012).
+* The margins are thin: the head's setup slack is +0.8 ps at SS, and the top's
+  static drop is 2.42% against 2.5%.
+* The block's timing model covers functional mode only, carries no credit for
+  clock paths shared inside the block (the ``frame_*`` outputs read up to
+  93 ps pessimistic at SS), keeps arcs at the scan pins that functional mode
+  cuts, and lumps each pin's wire into one capacitance (``ahb_hwdata`` up to
+  4.3 ps off). The LEF carries no antenna data.
+* With a slow core clock the bridge can return a stale answer to the first
+  access after a fabric reset: the bench saw it at 11 ns and slower, and not
+  at 10 ns or faster (record 022). The specification allows 200 MHz and
+  faster; the design was not changed.
+* Every surviving mutant of the extra draws is equivalent by argument, out of
+  the bench's reach through the top, or shows only with ``test_mode`` high
+  (records 020 and 022). The arguments are not proved; the one proof tried
+  (the rasterizer's ``px_hi`` reset value) ended with no answer, and the top's
+  number 15 of ``--seed 2`` had no proof tried.
+* ``reset_skid`` depends on the rasterizers' pace through an open tile to
+  find the skid buffer full, and does not itself check that it was.
+* The tile macros are the kit's ``fakeram7_256x32`` abstracts, empty in the
+  GDS, with a typical view derated by 10% and a derived power view.
+* The deck reads a sample of the windows of each layout.
+* Flat timing across the hierarchy is the project's own script, not a check of
+  the sign-off command.
+
 Release 1.1
 -----------
 
