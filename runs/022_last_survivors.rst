@@ -94,7 +94,7 @@ Hand-written mutants
      - ``pg_swath_filter.sv:92``, every head
      - the fourth vertex's sign term dropped from ``below_right``
      - ``west_kites``
-     - fails, 9 frame words of the eight heads wrong from word 25
+     - fails, word 25 of the first frame wrong in each of the eight heads
    * - 15
      - ``pg_quad_input.sv:129``
      - the skid buffer's ``count`` keeps its value through a core reset
