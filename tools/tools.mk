@@ -16,6 +16,9 @@ SYNTH_LEAK_PRICE ?= 0.1
 # The routed-layout repair stage takes its repair from this hook
 export ROUTED_REPAIR_HOOK := $(abspath tools/hooks/routed_repair.tcl)
 
+# Hold repair on the global routes, and its options on the routed layout, come from this hook
+export HOLD_REPAIR_HOOK := $(abspath tools/hooks/hold_repair.tcl)
+
 # Flat timing takes its timer settings from this hook
 export FLAT_TIMING_HOOK := $(abspath tools/hooks/flat_timing.tcl)
 
