@@ -125,6 +125,7 @@ if {$shift_mode} {
     read_extraction
   }
 } else {
+  source $::env(HOLD_REPAIR_HOOK)
   source $::env(ROUTED_REPAIR_HOOK)
   repair_routed_layout $eco_rounds $setup_margin $hold_margin $extract_args
 }

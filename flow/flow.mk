@@ -65,12 +65,12 @@ $(2)/.sources/$(3).sha: FORCE
 endef
 HEAD_STAGES := 1_floorplan:flow/head_floorplan.tcl 2_grid:flow/grid.tcl 3_scan:flow/scan_swap.tcl \
     4_global_place:flow/global_place.tcl 5_place:flow/place.tcl 6_clock_tree:flow/clock_tree.tcl \
-    7_global_route:flow/global_route.tcl 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK) \
+    7_global_route:flow/global_route.tcl,$(HOLD_REPAIR_HOOK) 8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK),$(HOLD_REPAIR_HOOK) \
     floorplan_check:scripts/check_floorplan.tcl
 TOP_STAGES := 1_floorplan:flow/top_floorplan.tcl,flow/pin_order.tcl 2_grid:flow/top_grid.tcl 3_scan:flow/scan_swap.tcl \
     4_global_place:flow/global_place.tcl 5_place:flow/place.tcl \
-    6_clock_tree:flow/top_clock_tree.tcl,flow/spine.tcl,$(ESTIMATE_HOOK) 7_global_route:flow/global_route.tcl,$(ESTIMATE_HOOK) \
-    8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK) \
+    6_clock_tree:flow/top_clock_tree.tcl,flow/spine.tcl,$(ESTIMATE_HOOK) 7_global_route:flow/global_route.tcl,$(ESTIMATE_HOOK),$(HOLD_REPAIR_HOOK) \
+    8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK),$(HOLD_REPAIR_HOOK) \
     floorplan_check:scripts/check_floorplan.tcl
 $(foreach stage,$(HEAD_STAGES),$(eval $(call stage_stamp,pg_head,$(HEAD_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_stamp,miyakodori_pg,$(TOP_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
@@ -230,3 +230,33 @@ $(CROSS_DIR)/clock_%.txt: $(TOP_FINAL)/miyakodori_pg.def scripts/cross_partition
 
 .PHONY: cross-partition
 cross-partition: $(foreach corner,$(CROSS_CORNERS),$(CROSS_DIR)/clock_$(corner).txt)
+
+# Hold trace of the top by group of paths: the routed top's chains of hold buffers, and the ends
+# that miss hold before repair, on the global-route estimates that the repair sees and on the
+# layout routed and extracted without repair. Each session takes one corner.
+TRACE_DIR = build/miyakodori_pg/hold_trace
+TRACE_THREADS ?= 4
+trace_session = DESIGN=miyakodori_pg THREADS=$(TRACE_THREADS) CORNERS="" OUT=$(abspath $(TRACE_DIR)) \
+	SDC=$(abspath $(TOP_SDC)) REPORT_DIR=$(abspath $(TRACE_DIR)) MACRO_LEFS="$(abspath $(HEAD_ABSTRACT))/pg_head.lef" \
+	MACRO_LIBS="$(abspath $(HEAD_ABSTRACT))/pg_head_%CORNER%.lib"
+$(TRACE_DIR)/hold_trace_final_%.txt: $(TOP_FINAL)/miyakodori_pg.def scripts/hold_trace.tcl
+	@mkdir -p $(@D)
+	@echo "hold trace: routed top at $*, log in $(@D)/final_$*.log"
+	$(trace_session) CORNER=$* LABEL=final FLOW_IN=$(abspath $(TOP_FINAL))/miyakodori_pg.odb \
+	SPEF=$(abspath $(TOP_FINAL))/miyakodori_pg.spef \
+	$(PNR) -exit scripts/hold_trace.tcl > $(@D)/final_$*.log 2>&1 || (tail -20 $(@D)/final_$*.log; exit 1)
+$(TRACE_DIR)/hold_trace_estimated_%.txt: $(TOP_LAYOUT)/6_clock_tree.odb scripts/hold_trace.tcl
+	@mkdir -p $(@D)
+	@echo "hold trace: estimates before repair at $*, log in $(@D)/estimated_$*.log"
+	$(trace_session) CORNER=$* LABEL=estimated FLOW_IN=$(abspath $<) ROUTE=1 JUDGE=ends STAGE=7_global_route \
+	$(PNR) -exit scripts/hold_trace.tcl > $(@D)/estimated_$*.log 2>&1 || (tail -20 $(@D)/estimated_$*.log; exit 1)
+$(TRACE_DIR)/hold_trace_unrepaired_%.txt: $(TOP_LAYOUT)/6_clock_tree.odb scripts/hold_trace.tcl
+	@mkdir -p $(@D)
+	@echo "hold trace: routed without repair at $*, log in $(@D)/unrepaired_$*.log"
+	$(trace_session) CORNER=$* LABEL=unrepaired FLOW_IN=$(abspath $<) ROUTE=2 JUDGE=ends \
+	$(PNR) -exit scripts/hold_trace.tcl > $(@D)/unrepaired_$*.log 2>&1 || (tail -20 $(@D)/unrepaired_$*.log; exit 1)
+
+.PHONY: hold-trace
+hold-trace: $(TRACE_DIR)/hold_trace_final_FF.txt $(TRACE_DIR)/hold_trace_final_SS.txt \
+    $(TRACE_DIR)/hold_trace_estimated_FF.txt $(TRACE_DIR)/hold_trace_unrepaired_FF.txt
+	@cat $^

@@ -14,7 +14,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+source $::env(HOLD_REPAIR_HOOK)
+repair_hold $hold_margin $hold_setup_margin
 
 # Buffer the test controls with their case analysis lifted
 # Held constant, their nets show repair no slew, and shift mode then drives thousands of

@@ -116,6 +116,30 @@ set_dont_touch [get_cells [lmap inst $spine_cells {$inst getName}]]
 set_dont_touch [get_nets $spine_nets]
 detailed_placement
 
+# Hang the top's clock gates on one branch
+# Left among the hub's other sinks, the gates of consecutive warp stages parted at the hub tap, and
+# about 290 ps of each one's clock path at FF paid the derates with no common part to take back.
+# Behind one buffer at their centroid they part inside that buffer's own tree.
+set hub_net [$block findNet clock_spine_hub]
+set gate_pins {}
+set gate_x 0.0
+set gate_y 0.0
+foreach iterm [$hub_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match $clock_gate_master [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    lappend gate_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    set gate_x [expr {$gate_x + $x}]
+    set gate_y [expr {$gate_y + $y}]
+  }
+}
+set gate_count [llength $gate_pins]
+set gate_location [list [expr {$gate_x / $gate_count / $dbu}] [expr {$gate_y / $gate_count / $dbu}]]
+insert_buffer -buffer_cell $clock_gate_buffer -load_pins $gate_pins -location $gate_location \
+  -buffer_name clock_gates -net_name clock_gates
+detailed_placement
+puts [format "clock: %d clock gates behind one buffer at x %.1f um, y %.1f um" $gate_count {*}$gate_location]
+
 # Build the top's own tree below the hub tap, and the fabric clock's tree
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_buffer
