@@ -71,7 +71,7 @@ TOP_STAGES := 1_floorplan:flow/top_floorplan.tcl,flow/pin_order.tcl 2_grid:flow/
     4_global_place:flow/global_place.tcl 5_place:flow/place.tcl \
     6_clock_tree:flow/top_clock_tree.tcl,flow/spine.tcl,$(ESTIMATE_HOOK) 7_global_route:flow/global_route.tcl,$(ESTIMATE_HOOK),$(HOLD_REPAIR_HOOK) \
     8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK),$(HOLD_REPAIR_HOOK) \
-    floorplan_check:scripts/check_floorplan.tcl
+    11_hold_eco:flow/hold_eco.tcl,flow/open_extraction.tcl,$(HOLD_REPAIR_HOOK) floorplan_check:scripts/check_floorplan.tcl
 $(foreach stage,$(HEAD_STAGES),$(eval $(call stage_stamp,pg_head,$(HEAD_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_stamp,miyakodori_pg,$(TOP_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
 $(eval $(call stage_stamp,pg_head,$(HEAD_FINAL),final,flow/final.tcl))
@@ -83,7 +83,7 @@ $(eval $(call stage_stamp,pg_head,$(HEAD_ABSTRACT),abstract,flow/abstract.tcl))
 .SECONDEXPANSION:
 .PRECIOUS: %/layout/1_floorplan.odb %/layout/2_grid.odb %/layout/3_scan.odb %/layout/4_global_place.odb \
     %/layout/5_place.odb %/layout/6_clock_tree.odb %/layout/7_global_route.odb %/layout/8_detail_route.odb \
-    %/layout/9_eco.odb %/layout/10_eco_shift.odb
+    %/layout/9_eco.odb %/layout/10_eco_shift.odb %/layout/11_hold_eco.odb
 
 $(HEAD_LAYOUT)/1_floorplan.odb: $(HEAD_NETLIST) $(HEAD_LAYOUT)/.sources/1_floorplan.sha
 	$(call run_layout,flow/head_floorplan.tcl,$<,1_floorplan,SS)
@@ -138,7 +138,11 @@ $(HEAD_FINAL)/pg_head.odb $(HEAD_FINAL)/pg_head.v: $(HEAD_FINAL)/pg_head.def
 	test -f $@
 
 # Final layout, netlist and parasitics of the top
-$(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/10_eco_shift.odb $(TOP_FINAL)/.sources/final.sha
+# Hold repair of the top on the open extraction, as an engineering change of its own
+$(TOP_LAYOUT)/11_hold_eco.odb: $(TOP_LAYOUT)/10_eco_shift.odb $(TOP_LAYOUT)/.sources/11_hold_eco.sha
+	$(call run_layout,flow/hold_eco.tcl,$<,11_hold_eco,SS,$(REPAIR_CORNERS))
+
+$(TOP_FINAL)/miyakodori_pg.def: $(TOP_LAYOUT)/11_hold_eco.odb $(TOP_FINAL)/.sources/final.sha
 	$(call run_layout,flow/final.tcl,$<,final,SS,$(REPAIR_CORNERS))
 
 $(TOP_FINAL)/miyakodori_pg.odb $(TOP_FINAL)/miyakodori_pg.v: $(TOP_FINAL)/miyakodori_pg.def
@@ -233,17 +237,18 @@ cross-partition: $(foreach corner,$(CROSS_CORNERS),$(CROSS_DIR)/clock_$(corner).
 
 # Hold trace of the top by group of paths: the routed top's chains of hold buffers, and the ends
 # that miss hold before repair, on the global-route estimates that the repair sees and on the
-# layout routed and extracted without repair. Each session takes one corner.
+# layout routed without repair. Routed layouts are timed on the open extraction, which sign-off
+# shares. Each session takes one corner.
 TRACE_DIR = build/miyakodori_pg/hold_trace
 TRACE_THREADS ?= 4
 trace_session = DESIGN=miyakodori_pg THREADS=$(TRACE_THREADS) CORNERS="" OUT=$(abspath $(TRACE_DIR)) \
 	SDC=$(abspath $(TOP_SDC)) REPORT_DIR=$(abspath $(TRACE_DIR)) MACRO_LEFS="$(abspath $(HEAD_ABSTRACT))/pg_head.lef" \
 	MACRO_LIBS="$(abspath $(HEAD_ABSTRACT))/pg_head_%CORNER%.lib"
-$(TRACE_DIR)/hold_trace_final_%.txt: $(TOP_FINAL)/miyakodori_pg.def scripts/hold_trace.tcl
+$(TRACE_DIR)/hold_trace_final_%.txt: $(TOP_LAYOUT)/11_hold_eco.odb scripts/hold_trace.tcl
 	@mkdir -p $(@D)
 	@echo "hold trace: routed top at $*, log in $(@D)/final_$*.log"
-	$(trace_session) CORNER=$* LABEL=final FLOW_IN=$(abspath $(TOP_FINAL))/miyakodori_pg.odb \
-	SPEF=$(abspath $(TOP_FINAL))/miyakodori_pg.spef \
+	$(trace_session) CORNER=$* LABEL=final FLOW_IN=$(abspath $<) \
+	SPEF=$(abspath $(TOP_LAYOUT))/reports/11_hold_eco_after.spef \
 	$(PNR) -exit scripts/hold_trace.tcl > $(@D)/final_$*.log 2>&1 || (tail -20 $(@D)/final_$*.log; exit 1)
 $(TRACE_DIR)/hold_trace_estimated_%.txt: $(TOP_LAYOUT)/6_clock_tree.odb scripts/hold_trace.tcl
 	@mkdir -p $(@D)
@@ -257,6 +262,6 @@ $(TRACE_DIR)/hold_trace_unrepaired_%.txt: $(TOP_LAYOUT)/6_clock_tree.odb scripts
 	$(PNR) -exit scripts/hold_trace.tcl > $(@D)/unrepaired_$*.log 2>&1 || (tail -20 $(@D)/unrepaired_$*.log; exit 1)
 
 .PHONY: hold-trace
-hold-trace: $(TRACE_DIR)/hold_trace_final_FF.txt $(TRACE_DIR)/hold_trace_final_SS.txt \
-    $(TRACE_DIR)/hold_trace_estimated_FF.txt $(TRACE_DIR)/hold_trace_unrepaired_FF.txt
+hold-trace: $(TRACE_DIR)/hold_trace_final_FF.txt $(TRACE_DIR)/hold_trace_final_SS.txt $(TRACE_DIR)/hold_trace_estimated_SS.txt \
+    $(TRACE_DIR)/hold_trace_estimated_FF.txt $(TRACE_DIR)/hold_trace_unrepaired_FF.txt $(TRACE_DIR)/hold_trace_unrepaired_SS.txt
 	@cat $^

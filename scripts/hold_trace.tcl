@@ -2,9 +2,8 @@
 
 # Read one layout at one corner
 # SPEF gives extracted wires. Without it, ROUTE=1 routes globally and estimates on the routes, as
-# the hold repair of the global-route stage sees them, ROUTE=2 also routes in detail and extracts,
-# and otherwise the placement estimates stand. The extraction is written out and read back, since
-# only that annotates every net.
+# the hold repair of the global-route stage sees them, ROUTE=2 also routes in detail and extracts
+# in the open flow, and otherwise the placement estimates stand.
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
 set block [ord::get_db_block]
@@ -19,9 +18,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
   global_route -allow_congestion
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $report_dir/${label}.spef
-  read_spef $report_dir/${label}.spef
+  source $flow_dir/open_rc.tcl
+  read_open_extraction $report_dir/$label
 } elseif {[info exists ::env(ROUTE)] && $::env(ROUTE) eq "1"} {
   set wires "global routes"
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -73,6 +71,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold trace: [dict size $gate_of] gated sinks"
+
+# Take the top's register clock arrivals
+# These are late arrivals at the clock pins, as the spine's balance takes them.
+source $flow_dir/spine.tcl
+set scene [[lindex [sta::scenes] 0] name]
+foreach candidate [sta::scenes] {
+  if {[$candidate name] eq $report_corner} {
+    set scene [$candidate name]
+  }
+}
+set arrivals {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {![get_property [$pin instance] is_macro]} {
+    lappend arrivals [rise_arrival core_clk [get_full_name $pin] $scene]
+  }
+}
+set arrival_line [format "clock: %d top registers, late arrival mean %.1f ps, from %.1f to %.1f ps (spread %.1f ps)" \
+  [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+puts "hold trace: $arrival_line"
 
 # Name the side of a path: its unit and its clock gate, a port or a head
 proc side {pin} {
@@ -196,7 +215,7 @@ if {$judge eq "chains"} {
   }
 } else {
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 {*}$corner_option \
-      -slack_max [expr {$hold_margin * 1e-12}]] {
+      -slack_max $hold_margin] {
     lappend entries [list $path 0 {}]
   }
 }
@@ -244,6 +263,7 @@ close $detail
 
 # Report each group
 set summary [open $report_dir/hold_trace_${label}_$report_corner.txt w]
+puts $summary "# $arrival_line"
 puts $summary "# $label, $report_corner of [join $session_corners {, }], $wires wires, hold margin $hold_margin ps; means in ps over each group's paths"
 puts $summary [format "%-40s %6s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %s" group paths buffers slack \
   chain short launch capture l_unc c_unc skew ocv crpr "most common split"]
