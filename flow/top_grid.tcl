@@ -21,9 +21,14 @@ foreach {lower upper options} $strap_connects {
   add_pdn_connect -grid core -layers [list $lower $upper] {*}$options
 }
 
-# Stack vias from each head's supply pins to the straps that cross them
-foreach {cell halo connects} $macro_grids {
+# Stack vias from each head's supply pins to the straps that cross them, and tie those straps
+# together over each head
+foreach {cell halo connects straps} $macro_grids {
   define_pdn_grid -name grid_$cell -voltage_domains CORE -macro -cells $cell -halo $halo
+  foreach {layer strap} $straps {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid grid_$cell -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   foreach {lower upper options} $connects {
     add_pdn_connect -grid grid_$cell -layers [list $lower $upper] {*}$options
   }
