@@ -328,3 +328,13 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 28,695 and 282,401 (die)
      - 023
+   * - M8 ties over the heads, static drop 1.66% (VSS) and 1.51% (VDD)
+     - top
+     - GDS, sign-off ir check
+     - 0.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 282,401 (die)
+     - 024
