@@ -65,10 +65,17 @@ foreach inst [$block getInsts] {
 puts "final: $hold_buffers hold buffers, $macro_hold_buffers of them on macro inputs"
 
 # Extract and time each corner on its own parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final_dir/$design.spef
-foreach session_corner $session_corners {
-  read_spef -corner $session_corner $final_dir/$design.spef
+# Where a level's settings ask for the open extraction, its parasitics become the level's own.
+if {[info exists final_open_extraction] && $final_open_extraction} {
+  source $flow_dir/open_rc.tcl
+  read_open_extraction $::env(OUT)/reports/open_extraction
+  file copy -force $::env(OUT)/reports/open_extraction.spef $final_dir/$design.spef
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $final_dir/$design.spef
+  foreach session_corner $session_corners {
+    read_spef -corner $session_corner $final_dir/$design.spef
+  }
 }
 set report $::env(OUT)/reports/final_timing.txt
 report_clock_latency > $report

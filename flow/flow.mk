@@ -75,7 +75,7 @@ TOP_STAGES := 1_floorplan:flow/top_floorplan.tcl,flow/pin_order.tcl 2_grid:flow/
 $(foreach stage,$(HEAD_STAGES),$(eval $(call stage_stamp,pg_head,$(HEAD_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_stamp,miyakodori_pg,$(TOP_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
 $(eval $(call stage_stamp,pg_head,$(HEAD_FINAL),final,flow/final.tcl))
-$(eval $(call stage_stamp,miyakodori_pg,$(TOP_FINAL),final,flow/final.tcl))
+$(eval $(call stage_stamp,miyakodori_pg,$(TOP_FINAL),final,flow/final.tcl flow/open_rc.tcl flow/open_extraction.tcl))
 $(eval $(call stage_stamp,pg_head,$(HEAD_FINAL),gds,flow/stream_gds.py))
 $(eval $(call stage_stamp,miyakodori_pg,$(TOP_FINAL),gds,flow/stream_gds.py))
 $(eval $(call stage_stamp,pg_head,$(HEAD_ABSTRACT),abstract,flow/abstract.tcl))

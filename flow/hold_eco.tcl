@@ -1,4 +1,4 @@
-# Hold repair on the open extraction
+# Timing repair on the open extraction
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
@@ -19,15 +19,18 @@ source $flow_dir/open_rc.tcl
 read_open_extraction $::env(OUT)/reports/$::env(STAGE)_before
 report_slack before
 
-# Repair hold on those parasitics
-# Cells that stay where they are keep their wires, so only new, resized or moved cells' nets
-# are routed again.
+# Repair setup, then hold, on those parasitics
+# The open extraction also read setup up to 6 ps worse than the layout's own, on the ports'
+# paths into the heads, so setup is mended first and hold repair keeps its setup margin. Cells
+# that stay where they are keep their wires, so only new, resized or moved cells' nets are routed
+# again.
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 source $::env(HOLD_REPAIR_HOOK)
 repair_hold $hold_margin $hold_setup_margin
 detailed_placement
