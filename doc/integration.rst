@@ -135,17 +135,22 @@ up to 10 ns and fails from 11 ns (record 022).
 The core clock runs on a spine of repeaters along the north strip to a root
 beside the hub. From there, halves of equal wire length and buffer count reach
 the clock pins of the eight heads, and a tap feeds the tree of the block's own
-registers. Delay cells at the root put the block's registers level with the
-heads' registers. The routed block puts the heads' registers 7.1, 3.9 and
-2.2 ps ahead of its own at SS, TT and FF (record 015).
+registers. Below that tap the block's 94 clock gates hang on one branch of
+their own, so that consecutive pipeline stages share most of their clock path
+(record 024). Delay cells at the root put the block's registers level with the
+heads' registers. The routed block puts the heads' registers 7.9 ps ahead of
+its own at SS, and 1.7 and 6.6 ps behind them at TT and FF (record 024).
 
 The south-edge port budgets count from the mean clock arrival at the block's
 south-edge port registers. Clock your datapath hub with that same arrival at
 every corner, or the 300 ps that the hub takes on its side of each port no
 longer holds. The arrivals below come from the routed block's extracted wires
-with one corner loaded at a time (record 015, measured by ``make
-cross-partition``). The release run (record 016) built the same layout, byte
-for byte. The heads' registers drive and capture the ``frame_*``
+with one corner loaded at a time (record 024, measured by ``make
+cross-partition``). They are 20 to 34 ps later than those of release 1.2.
+The block's final parasitics now come from the open extraction that its last
+repair works on, and that extraction puts release 1.2's own registers 27 ps
+later on average at FF than the layout tool's extraction did (record 024). The
+heads' registers drive and capture the ``frame_*``
 ports, so their arrival is taken at each head's clock pin plus the insertion
 delay of the head's timing view, and the spread is that over the eight heads.
 
@@ -156,14 +161,14 @@ delay of the head's timing view, and the spread is that over the eight heads.
      - Mean arrival at the port registers (ps)
      - Spread over the heads (ps)
    * - SS
-     - 733.2
-     - 12.0
+     - 767.2
+     - 15.8
    * - TT
-     - 568.7
-     - 10.5
+     - 593.8
+     - 13.2
    * - FF
-     - 473.8
-     - 9.2
+     - 493.4
+     - 11.9
 
 Port budgets
 ------------
@@ -306,9 +311,13 @@ Supply grid and IR drop
 The block's supplies are ``VDD`` and ``VSS`` (0.7 V nominal). The head's grid
 runs M1 and M2 rails, M5 straps at a 1.8 um pitch and M6 straps, with its supply
 pins on M6. The block routes signals on M1 to M7 and carries power on 1.6 um
-straps on M8 and M9 (21.6 um pitch). Over the heads, M7 and M8 carry only the via
-stacks that join the heads' M6 pins to the M9 straps. Over the hub and the
-north strip, M7 straps feed the block's own rows.
+straps on M8 and M9 (21.6 um pitch). Over the heads, M7 carries only the via
+stacks that join the heads' M6 pins to the M9 straps, and M8 carries those
+stacks' pads and 1.0 um ties, 10.8 um apart for each net, that join the M9
+straps of a net, so that the straps without bumps feed the heads too (record
+025). Over the hub and the north strip, M7 straps feed the block's own rows.
+The block's LEF gives the M9 straps as its supply pins, and the ties stay
+inside the block.
 
 Place the bumps over the M9 straps. The sign-off analysis feeds the grid from
 246 bumps: 126 on ``VDD`` and 120 on ``VSS``, on every second strap of each
@@ -329,13 +338,14 @@ drop is shared as 0.5% inside the head and 2.5% at the block's level.
      - 0.5%
      - 37.49 mW
    * - Block, fed at the bumps
-     - 2.42%
+     - 1.93% (VSS), 1.61% (VDD)
      - 2.5%
-     - 308.84 mW with the eight heads
+     - 308.66 mW with the eight heads
 
-The figures come from the release run (record 016). The block's drop leaves 0.08% of margin, so
-a denser bump pattern or wider M9 straps are needed before any change that adds
-current.
+The head's figures come from the release run of release 1.0 (record 016),
+whose layout every later release rebuilt byte for byte, and the block's from
+its sign-off in record 024. The block's worst point lies at the hub's west
+edge, under the clock tree's buffers, and leaves 0.57% of the block's share.
 
 Timing exceptions
 -----------------
@@ -461,11 +471,13 @@ Known limitations and open items
 * The tile macros are the kit's abstracts, empty in the GDS, with a derived
   power view. The heads' timing rests on the kit's typical view with a 10%
   derate.
-* Margins are thin in two places at the last sign-off: the head's setup slack
-  is +0.8 ps at SS and the block's static drop is 2.42% against 2.5%.
-* The block carries 15,417 hold buffers, about a third of its own cells. Three
-  quarters lie between the warp's stage 3 and stage 4 registers and in the mesh
-  store (record 012). They cost area and power, and were not reduced further.
+* The head's setup slack is +0.8 ps at SS.
+* The block carries 2,351 hold buffers (15,417 before, record 024). Its hold
+  chains keep 16 to 24 ps of slack at FF on average against a 6 ps margin,
+  because the repair aims past the margin on the ends that miss it.
+* The block's last repair and its final parasitics use OpenROAD's extraction,
+  which matched sign-off's, while its earlier stages use the layout tool's,
+  which read up to 23 ps of hold differently on single paths (record 024).
 * The block's timing model covers functional mode only and carries no credit
   for clock paths shared inside the block (see Timing the block as a macro).
 * Flat timing across the hierarchy is the project's own script (``make

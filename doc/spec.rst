@@ -222,6 +222,15 @@ plus the insertion delay of the head's slow view. The balance compares late
 arrivals, from which the port budgets count, and is made once on estimated
 wires and again on the extracted layout.
 
+Below the hub's tap, the top's clock gates hang on one branch of their own,
+behind one buffer at their centroid. The warp gates each of its ten stages, and
+the mesh store and the quad input gate their words, so most of the top's hold
+paths run from one gate's registers to another's. On a shared branch the two
+clock paths part below the hub tap, and less of them pays the on-chip
+variation with no common part to take back (run record 024). Hold repair pads
+only the ends below its 6 ps margin, and the last repair works on OpenROAD's
+extraction, on which the top's failing ends at sign-off were found as well.
+
 Both resets are asserted asynchronously and released through a synchronizer at
 the west edge. All other registers use synchronous resets, because ASAP7's scan
 flops have no asynchronous reset.
@@ -304,11 +313,32 @@ Power
 
 The head's grid uses M1 to M6, with its supply pins on M6. The top routes
 signals on M1 to M7 and carries power on M8 and M9. Over the heads M7 carries
-only the via stacks that join M8 to the heads' M6 pins. Over the hub and the
+only the via stacks that join the M9 straps to the heads' M6 pins. Over the hub and the
 north strip it also carries straps down to the top's own rows. The 3% static IR
 drop is shared as 0.5% inside the head and 2.5% at the top, because the two
 drops add. The top's drop is analysed from feed points on M9 at the bump pitch,
 spread over each bump's pad.
+
+The top's M8 and M9 straps are 1.6 um wide at a 21.6 um pitch, and only every
+second M9 strap of a net carries bumps. Over each head the top's grid adds M8
+ties that join the M9 straps of a net, so that the straps without bumps feed
+the heads too. Without them, a head's centre beside such a strap drew its
+current along about 21 um of its own 0.288 um M6 pins, which took 12 to 16 mV
+of the top's 16.9 mV, against 3.4 mV on the M9 strap and under 1 mV in the via
+stacks (run record 025).
+
+The ties are sized as follows. The analysis puts about 1 mA of a head's
+current on each of its M6 pins of a net, and the heads' VSS and VDD pins lie in
+pairs every 5.4 um. Each tie takes the middle of the 4.7 um gap between two
+pairs, VSS and VDD in turn, so the ties of one net stand 10.8 um apart and each
+serves two pins, 2.2 mA, over 21.6 um to the bumped straps on either side. At
+0.401 ohm per square on M8, a tie of width W drops at most 9.5 mV / W, with W
+in um. The goal of 2.25% (15.75 mV) leaves 9.4 mV for the ties beside up to
+5.4 mV on the pins between a tie and a head's centre and 0.9 mV on the bumped
+straps and their stacks, so the ties are 1.0 um wide. Wider M8 and M9 straps
+act only on the strap segment and gained 0.6 mV at 2.0 um. The ties use no M7,
+the via stacks onto the heads keep their size, and the bumps stay where they
+were.
 
 Sizes and margins
 -----------------

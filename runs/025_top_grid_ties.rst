@@ -5,7 +5,9 @@ The top's ``ir`` check passed release 1.2 (record 023) close to its limit of
 2.5%, with 2.42% on VSS (16.9 mV) and 2.33% on VDD (16.3 mV). The goal of this
 change was 2.25% (15.75 mV) or less, by a change to the top's M8 and M9 grid
 alone, with the M7 straps, the via stacks onto the heads, the bump pitch, the
-die and the pins as they were.
+die and the pins as they were. The tries below ran on release 1.2's flow with
+the grid change alone. The layout with the hold changes of record 024 was
+signed off with the new grid in record 024.
 
 Cause
 -----
@@ -139,3 +141,8 @@ wires, pass on the new top:
 Not checked: the rest of a full sign-off run, the deck's DRC and timing among
 them. The figures of ``runs/signoff.csv`` are not recorded again, and the
 top's wire length there (837,816 um) now differs (835,320 um).
+
+On the final layout of record 024, with the hold changes, the check reads
+1.61% on VDD and 1.93% on VSS. The worst point has moved from the heads'
+centres to the hub's west edge near x = 424 um, under the clock tree's buffers
+(``clkbuf_0_clock_spine_hub``, 13.5 mV on VSS).

@@ -328,7 +328,19 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 28,695 and 282,401 (die)
      - 023
-   * - M8 ties over the heads, static drop 1.66% (VSS) and 1.51% (VDD)
+   * - Hold traced by group; gates on one branch, repair of missed ends only,
+       last repair on the open extraction; 2,351 hold buffers
+     - top
+     - GDS, SIGNOFF PASS
+     - 0.0 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 282,401 (die)
+     - 024
+   * - M8 ties over the heads, static drop 1.66% (VSS) and 1.51% (VDD) on
+       release 1.2's flow, 1.93% and 1.61% with the hold changes
      - top
      - GDS, sign-off ir check
      - 0.0
@@ -337,4 +349,4 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 0
      - 282,401 (die)
-     - 024
+     - 025

@@ -59,7 +59,7 @@ Each figure names the run that gave it (records in `runs/`).
 | GDS and views rebuilt | the manifest's checksums | every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the block's LEF and models included | 023, 022 |
 | Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), under the release bars | 023 |
 
-Power estimates rest on the derived macro Liberty: the head's sign-off in the release run (record 023) gives 37.49 mW, of which 24.06 mW are the 32 macros at full access, and the top's run gives 308.84 mW with the eight heads. The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 015, which the release runs 1.0, 1.1 and 1.2 rebuilt byte for byte: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
+Power estimates rest on the derived macro Liberty: the head's sign-off in the release run (record 023) gives 37.49 mW, of which 24.06 mW are the 32 macros at full access, and the top's run gives 308.84 mW with the eight heads. The pictures in `runs/pictures` are made by `make pictures`, the head's from the layout of record 015, which every release since rebuilt byte for byte, and the top's from that of record 024: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
 
 The routed head by unit (green rasterizer, yellow gather network, aquamarine quad FIFO, pink lanes, orange self-test, olive trajectory generator, plum packer, blue swath filter and CSR block):
 
@@ -102,6 +102,7 @@ since a run repeats exactly only at the same thread count.
 | `make layout` | Runs the layout flow of both levels |
 | `make checks` | Runs the project's own checks (scan shift, SLVT share, four-state reset) |
 | `make cross-partition` | Reports the routed top's clock offset to the heads, the mean arrival that the port budgets count from, and its hold buffers by interface |
+| `make hold-trace` | Traces the routed top's hold paths by group: each group's clock split, skew and OCV, its ends below the hold margin on the global-route estimates and on the layout routed without repair, and the chains and slack that the repair left |
 | `make pin-order` | Lists the routed top's pins by edge in `build/handoff/pin_order.txt` and checks their order against the flow's pin order, the interface specification and the heads' placement |
 | `make equiv` | Proves each level's last netlist equal to its RTL |
 | `make signoff` | Rebuilds every level from a clean checkout, runs each level's sign-off with `--record` (the head first), then the project's checks and flat timing |
