@@ -26,4 +26,13 @@ close $rc_file
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
+
+# Blank the extraction date, so that a rebuild gives the same file
+set spef_file [open $::env(SPEF_OUT)]
+set spef_text [read $spef_file]
+close $spef_file
+regsub {\*DATE "[^"]*"} $spef_text {*DATE ""} spef_text
+set spef_file [open $::env(SPEF_OUT) w]
+puts -nonewline $spef_file $spef_text
+close $spef_file
 puts "extraction: wrote $::env(SPEF_OUT)"
