@@ -350,3 +350,13 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 282,401 (die)
      - 025
+   * - Release run 1.3, both levels from one clean clone under the release bars
+     - head, top
+     - GDS, SIGNOFF PASS
+     - +0.8 head, 0.0 top (sign-off)
+     - 0
+     - +8.9 head, +6.1 top (sign-off)
+     - 0
+     - 0
+     - 28,695 and 282,401 (die)
+     - 026
