@@ -1,6 +1,193 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 takes back the top's hold buffers at their cause and gives its
+static drop a margin. The top's clock tree, its hold repair, the extraction of
+its last repair and its supply grid change. The RTL, the constraints, the
+testbench and the reference model do not, and the head's layout is the same,
+byte for byte. Every figure below comes from the release run (record 026), one
+``make release`` from a clean clone of commit 61b9c73 with an empty
+``build/``, unless its row names another record.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Record
+   * - The top's 94 clock gates hang on one branch below the hub tap, so that
+       consecutive pipeline stages part low in the tree. The warp's stages had
+       parted at the hub tap, with about 30 ps of OCV on their own clock
+       paths.
+     - ``flow/top_clock_tree.tcl``
+     - 024
+   * - Hold repair pads only the ends below its 6 ps margin, and may use the
+       kit's LVT delay cells. It had padded about twice what the ends lacked.
+     - ``tools/hooks/hold_repair.tcl``, ``flow/miyakodori_pg.cfg``
+     - 024
+   * - A last repair of setup and hold works on OpenROAD's extraction, which
+       found the ends that sign-off found, and the top's final parasitics come
+       from it. The parasitics file carries no date, so that it rebuilds to the
+       same bytes.
+     - ``flow/hold_eco.tcl``, ``flow/open_extraction.tcl``,
+       ``flow/final.tcl``
+     - 024
+   * - M8 ties over each head join the M9 straps of a net, so that the straps
+       without bumps feed the heads. The block's LEF is unchanged.
+     - ``flow/miyakodori_pg.cfg``, ``flow/top_grid.tcl``; design
+       specification, Power
+     - 025
+   * - ``make hold-trace`` reports each group of hold paths with its clock
+       split, skew and OCV, before and after repair.
+     - ``scripts/hold_trace.tcl``
+     - 024
+   * - The hub's clock arrival at each corner, the supply ties and the block's
+       figures in the integration notes.
+     - Integration notes, Clocks and Supply grid and IR drop
+     - 024
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.2
+     - Release 1.3
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - under the release bars
+     - under the release bars: head 29 checks, top 30
+       checks, both modes
+   * - Top's hold buffers
+     - fewer than 5,000
+     - 15,417
+     - 2,351
+   * - Top's standard cells (without taps, fill and decaps) and cell area
+     - 
+     - 71,318, 11,207 um²
+     - 58,208, 10,118 um²
+   * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
+     - 0 ps or more
+     - head +0.8 ps, top 0.0 ps
+     - head +0.8 ps, top 0.0 ps (lockup latches), flat timing met
+   * - Hold slack at FF, 8 ps uncertainty
+     - 0 ps or more
+     - head +8.9 ps, top +6.6 ps
+     - head +8.9 ps, top +6.1 ps in both modes, flat +6.1 ps
+   * - Static IR drop
+     - head 0.5%, top 2.5% (2.25% aimed at)
+     - top 2.42%
+     - head 0.37%, top 1.93% (VSS) and 1.61% (VDD)
+   * - Power, bench workload, derived macro Liberty
+     - 
+     - top 308.84 mW
+     - head 37.49 mW, top 308.66 mW with the eight heads
+   * - Top's register clock arrival at SS and FF, mean (spread)
+     - 
+     - 821.1 (27.2) and 536.7 (34.4) ps
+     - 820.7 (38.8) and 526.7 (37.1) ps
+   * - Hub clock arrival of the port budgets at SS, TT and FF
+     - 
+     - 733.2, 568.7, 473.8 ps
+     - 767.2, 593.8, 493.4 ps
+   * - Mutants caught, sign-off's draw (control)
+     - 85% (70%)
+     - head 100% (100%), top 100% (100%)
+     - head 100% (100%), top 100% (100%)
+   * - CI from a clean clone
+     - passes
+     - passed on 8ef0104
+     - ``.ci/run`` with an empty ``HOME`` passed on 61b9c73 in 19 minutes
+   * - GDS and block views rebuilt from the same commit
+     - the manifest's checksums
+     - the same checksums in two checkouts
+     - the same checksums from the release run and the CI rehearsal, all 31
+       files, the top's parasitics included
+
+The top's register clock arrivals of both releases come from the hold trace
+of record 024, on the open extraction, and the cell counts from the routed
+netlists. The hub's clock arrivals of both releases are those of ``make
+cross-partition`` on each release's final parasitics.
+
+Hold by group at FF
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Hold buffers, 1.2 / 1.3
+     - Slack kept at FF (ps), 1.2 / 1.3
+   * - Warp stage 3 to stage 4
+     - 996 / 139
+     - 24.9 / 16.4
+   * - Warp's other stages
+     - 7,564 / 1,120
+     - 33.0 / 20.3
+   * - Mesh store pending to active
+     - 2,950 / 198
+     - 24.3 / 17.8
+   * - ``quad_*`` into the quad input
+     - 1,277 / 443
+     - 28.6 / 23.8
+   * - Quad input internal, and into the warp
+     - 1,351 / 263
+     - 39.0 / 19.7
+   * - Across the heads' edges
+     - 242 / 25
+     - 44.7 / 17.4
+   * - Scan
+     - 920 / 160
+     - 24.7 / 20.6
+
+What integration sees
+~~~~~~~~~~~~~~~~~~~~~
+
+* The hub's clock arrival that the south-edge budgets count from is now
+  767.2, 593.8 and 493.4 ps at SS, TT and FF, 20 to 34 ps later than before.
+  Clock the datapath hub with that arrival.
+* The block's LEF, pins and outline are unchanged. The M8 ties stay inside the
+  block, and the supply pins remain the 43 M9 straps of each net.
+* The block's timing model and hand-off SDC are written from the open
+  extraction's parasitics.
+* The block's power at the bench workload is 308.66 mW with the eight heads,
+  and its static drop 1.93%.
+
+Open items
+~~~~~~~~~~
+
+* The top's hold chains keep 16 to 24 ps of slack at FF on average against a
+  6 ps margin, because the repair aims past the margin on the ends that miss
+  it (record 024).
+* The head's setup slack is +0.8 ps at SS.
+* The top's earlier stages use the layout tool's extraction, which read up to
+  23 ps of hold differently from OpenROAD's on single paths. Why it reads less
+  coupling on the long clock nets was not traced.
+* The block's timing model covers functional mode only, carries no credit for
+  clock paths shared inside the block, keeps arcs at the scan pins that
+  functional mode cuts, and lumps each pin's wire into one capacitance. The LEF
+  carries no antenna data.
+* With a core clock slower than 10 ns the bridge can return a stale answer to
+  the first access after a fabric reset (record 022). The specification allows
+  200 MHz and faster.
+* The equivalence arguments for the surviving mutants are not proved (records
+  020 and 022).
+* ``reset_skid`` depends on the rasterizers' pace to find the skid buffer full.
+* The tile macros are the kit's ``fakeram7_256x32`` abstracts, empty in the
+  GDS, with a typical view derated by 10% and a derived power view.
+* The deck reads a sample of the windows of each layout.
+* Flat timing across the hierarchy is the project's own script, not a check of
+  the sign-off command.
+
 Release 1.2
 -----------
 
