@@ -5,7 +5,6 @@
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 2
-CHECK_STAGE ?= 5_place
 SLVT_LIMIT := 28
 
 # Simulator options shared by every check
@@ -14,9 +13,9 @@ CHECK_SIM = $(SIM) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --seed 1
 checks: check-slvt check-scan check-reset-xcheck bench-four-state
 test-checks: test-slvt-over test-broken-chain test-unreset-output
 
-# Layout of each level, as the flow writes it
-CHECK_DEF = $(BUILD)/$(1)/layout/$(CHECK_STAGE).def
-HEAD_LEF := $(BUILD)/$(HEAD)/abstract/$(HEAD).lef
+# Final routed layout and netlist of each level, as they are handed off
+CHECK_DEF = $(BUILD)/$(1)/final/$(1).def
+CHECK_NETLIST = $(BUILD)/$(1)/final/$(1).v
 
 # SLVT share
 #
@@ -64,14 +63,10 @@ GATE_MODELS = $(CELL_MODELS) tb/models/asap7_icg.sv tb/models/sram_fault_pkg.sv 
 
 # Scan shift through every chain
 #
-# The stitched netlist is written from the level's layout. The trace learns each chain's length
-# and polarity from it and compares the counts with the stitch step's chain report.
-$(CHECKS)/%/stitched.v: $(BUILD)/%/layout/$(CHECK_STAGE).def
-	@mkdir -p $(@D)
-	@printf '%s\n' "read_lef $(TECH_LEF)" $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(if $(filter $(TOP),$*),$(HEAD_LEF)),"read_lef $(lef)") \
-	    "read_def $<" "write_verilog $@" > $(@D)/write_netlist.tcl
-	$(PNR) -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
-
+# The trace and the simulation read each level's final netlist, which holds every cell that
+# the clock tree, repair and the hold and reset delay buffers added after stitching. The trace
+# learns each chain's length and polarity from it and compares the counts with the stitch step's
+# chain report.
 SCAN_REPORT = $(BUILD)/$(1)/layout/reports/scan_chains.txt
 
 # $(1) design, $(2) chains, $(3) report, $(4) output folder, $(5) netlists, $(6) trace options, $(7) defines
@@ -86,14 +81,14 @@ scan_check = mkdir -p $(4); trace=0; sim=0; \
 	test $$trace = 0 -a $$sim = 0
 
 # The head's chain file also gives the top the length and polarity of each head's chains
-$(CHECKS)/$(HEAD)/chains.f: $(CHECKS)/$(HEAD)/stitched.v $(call SCAN_REPORT,$(HEAD)) $(CELL_MODELS) \
+$(CHECKS)/$(HEAD)/chains.f: $(call CHECK_NETLIST,$(HEAD)) $(call SCAN_REPORT,$(HEAD)) $(CELL_MODELS) \
     tb/scan_shift_tb.sv scripts/check_scan_chains.py
 	@$(call scan_check,$(HEAD),8,$(call SCAN_REPORT,$(HEAD)),$(@D),$<)
 
 check-scan-head: $(CHECKS)/$(HEAD)/chains.f
 
-check-scan-top: $(CHECKS)/$(HEAD)/chains.f $(CHECKS)/$(TOP)/stitched.v $(CELL_MODELS)
-	@$(call scan_check,$(TOP),9,$(call SCAN_REPORT,$(TOP)),$(CHECKS)/$(TOP),$(CHECKS)/$(HEAD)/stitched.v $(CHECKS)/$(TOP)/stitched.v,--block $(HEAD)=$(CHECKS)/$(HEAD)/chains.f,+define+SCAN_FABRIC)
+check-scan-top: $(CHECKS)/$(HEAD)/chains.f $(call CHECK_NETLIST,$(TOP)) $(CELL_MODELS)
+	@$(call scan_check,$(TOP),9,$(call SCAN_REPORT,$(TOP)),$(CHECKS)/$(TOP),$(call CHECK_NETLIST,$(HEAD)) $(call CHECK_NETLIST,$(TOP)),--block $(HEAD)=$(CHECKS)/$(HEAD)/chains.f,+define+SCAN_FABRIC)
 
 check-scan: check-scan-head check-scan-top
 
