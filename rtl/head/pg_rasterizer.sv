@@ -82,6 +82,7 @@ module pg_rasterizer
   logic [7:0]  clear_addr;
   logic        popped_last;
   logic        started_last;
+  logic        tile_open;
   logic        pipe_empty;
 
   // Setup
@@ -220,6 +221,7 @@ module pg_rasterizer
       clear_addr <= '0;
       popped_last <= 1'b0;
       started_last <= 1'b0;
+      tile_open <= 1'b0;
       fill_done <= 1'b0;
     end else begin
       fill_done <= 1'b0;
@@ -230,6 +232,7 @@ module pg_rasterizer
             clear_addr <= '0;
             popped_last <= 1'b0;
             started_last <= 1'b0;
+            tile_open <= 1'b0;
           end
         end
         TILE_CLEAR: begin
@@ -239,6 +242,9 @@ module pg_rasterizer
           end
         end
         TILE_DRAW: begin
+          if (entry_pop) begin
+            tile_open <= 1'b1;
+          end
           if (entry_pop && entry[ENTRY_W-1]) begin
             popped_last <= 1'b1;
           end
@@ -259,7 +265,11 @@ module pg_rasterizer
     end
   end
 
-  assign raster_idle = tile_state != TILE_CLEAR && setup_state == SETUP_IDLE && !scan_active && pipe_empty;
+  // Count a tile as here from its first quad until the buffer holding it is marked full
+  // The grant drops only once the buffer is full, so the release state covers the cycles
+  // between the last pixel and that mark.
+  assign raster_idle = (tile_state == TILE_WAIT || (tile_state == TILE_DRAW && !tile_open)) &&
+                       setup_state == SETUP_IDLE && !scan_active && pipe_empty;
 
   // Take one entry at a time until the one with last
   assign entry_pop = tile_state == TILE_DRAW && !popped_last && setup_state == SETUP_IDLE && entry_valid;
