@@ -53,7 +53,7 @@ reason = "the layout flow swaps flops for scan flops and stitches chains 0 to 7 
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own synchronizer at the west edge"
+reason = "each reset is asserted asynchronously and released through a synchronizer at the west edge: fabric_rst_n through the fabric one, core_rst_n through the core one and through the fabric half's catch, which holds any pulse for two fabric_clk edges after it ends"
 
 [[crossing]]
 scheme = "other"
@@ -64,12 +64,13 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives e
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge_fabric.request_toggle", "u_bridge_core.answer_toggle"]
-reason = "the request and answer toggles each pass a two-stage synchronizer of the other domain"
+gated_by = ["u_bridge_fabric.fabric_held", "u_bridge_core.core_held", "u_bridge_core.u_fabric_sync.stage_2"]
+reason = "the request and answer toggles each pass a two-stage synchronizer of the other domain, which the half's own reset hold clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage_3", "fabric_srst_n"]
-reason = "each half of the bridge sees the other domain's reset through a two-stage synchronizer"
+from = ["u_bridge_fabric.fabric_held", "u_bridge_core.core_ack"]
+reason = "each half of the bridge shows the other through a two-stage synchronizer that it is held in reset, and the fabric half stays held until the core half has acknowledged it, so both halves see a reset of either domain however short, and the core half leaves reset only after the fabric half"
 
 [[crossing]]
 scheme = "qualified"

@@ -89,6 +89,8 @@ module miyakodori_pg
   logic        answer_toggle;
   logic        answer_error;
   logic [31:0] answer_rdata;
+  logic        fabric_held;
+  logic        core_ack;
 
   pg_ahb_slave u_ahb_slave (
     .fabric_clk    (fabric_clk),
@@ -116,7 +118,10 @@ module miyakodori_pg
   pg_bridge_fabric u_bridge_fabric (
     .fabric_clk     (fabric_clk),
     .fabric_srst_n  (fabric_srst_n),
-    .core_srst_n    (core_srst_n),
+    .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
+    .fabric_held    (fabric_held),
+    .core_ack       (core_ack),
     .bridge_alive   (bridge_alive),
     .request        (bridge_request),
     .request_write  (bridge_request_write),
@@ -145,7 +150,8 @@ module miyakodori_pg
   pg_bridge_core u_bridge_core (
     .core_clk       (core_clk),
     .hub_srst_n     (hub_srst_n),
-    .fabric_srst_n  (fabric_srst_n),
+    .fabric_held    (fabric_held),
+    .core_ack       (core_ack),
     .request_toggle (request_toggle),
     .hold_write     (hold_write),
     .hold_addr      (hold_addr),

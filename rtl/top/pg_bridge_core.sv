@@ -3,7 +3,10 @@
 module pg_bridge_core (
   input  logic        core_clk,
   input  logic        hub_srst_n,
-  input  logic        fabric_srst_n,
+
+  // Reset handshake with the fabric half
+  input  logic        fabric_held,
+  output logic        core_ack,
 
   // Crossing from the fabric half
   input  logic        request_toggle,
@@ -24,7 +27,9 @@ module pg_bridge_core (
   input  logic [31:0] rsp_rdata
 );
 
-  logic fabric_sync;
+  logic fabric_held_seen;
+  logic hold_request;
+  logic core_held;
   logic srst_n;
   logic request_sync;
   logic request_seen;
@@ -33,15 +38,37 @@ module pg_bridge_core (
   logic waiting;
   logic outstanding;
 
-  // See the fabric reset
+  // See the fabric half held
+  // This synchronizer has no reset, so that it shows the fabric half's state in every cycle.
   pg_sync #(.WIDTH(1)) u_fabric_sync (
     .clk      (core_clk),
-    .srst_n   (hub_srst_n),
-    .async_in (fabric_srst_n),
-    .sync_out (fabric_sync)
+    .srst_n   (1'b1),
+    .async_in (fabric_held),
+    .sync_out (fabric_held_seen)
   );
 
-  assign srst_n = hub_srst_n & fabric_sync;
+  assign hold_request = ~hub_srst_n | fabric_held_seen;
+
+  // Acknowledge the fabric half held, and leave reset only once it has let go
+  // A core reset clears the acknowledgement of an earlier hold, so that this half waits for
+  // the fabric half to show the new reset.
+  always_ff @(posedge core_clk) begin
+    if (fabric_held_seen) begin
+      core_ack <= 1'b1;
+    end else if (!core_held || !hub_srst_n) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hold_request) begin
+      core_held <= 1'b1;
+    end else if (core_ack) begin
+      core_held <= 1'b0;
+    end
+  end
+
+  assign srst_n = ~(hold_request | core_held);
 
   // Take the request toggle through three stages, one more than the fabric reset, so that a reset of the fabric is seen first
   pg_sync #(.WIDTH(1)) u_request_sync (

@@ -3,7 +3,12 @@
 module pg_bridge_fabric (
   input  logic        fabric_clk,
   input  logic        fabric_srst_n,
-  input  logic        core_srst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+
+  // Reset handshake with the core half
+  output logic        fabric_held,
+  input  logic        core_ack,
 
   // AHB-Lite slave
   output logic        bridge_alive,
@@ -25,30 +30,53 @@ module pg_bridge_fabric (
   input  logic [31:0] answer_rdata
 );
 
-  logic core_sync;
-  logic core_alive;
+  logic core_caught_n;
+  logic core_seen_n;
+  logic ack_seen;
+  logic hold_request;
   logic srst_n;
   logic answer_sync;
   logic answer_seen;
   logic pending;
 
-  // See the core reset, and keep this half in reset one cycle beyond the synchronizer
+  // Catch every core reset, however short
+  // The raw reset clears a synchronizer of this domain at once, and that synchronizer stays low
+  // for at least two fabric_clk edges after the release, so the two stages behind it always see it.
+  pg_reset_sync u_core_reset_sync (
+    .clk       (fabric_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .srst_n    (core_caught_n)
+  );
+
   pg_sync #(.WIDTH(1)) u_core_sync (
     .clk      (fabric_clk),
     .srst_n   (fabric_srst_n),
-    .async_in (core_srst_n),
-    .sync_out (core_sync)
+    .async_in (core_caught_n),
+    .sync_out (core_seen_n)
   );
 
+  // Hold this half until the core half has seen it held
+  // The core half acknowledges only while it is held itself, so neither half leaves reset with
+  // the other's toggles from before the reset.
+  pg_sync #(.WIDTH(1)) u_ack_sync (
+    .clk      (fabric_clk),
+    .srst_n   (fabric_srst_n),
+    .async_in (core_ack),
+    .sync_out (ack_seen)
+  );
+
+  assign hold_request = ~fabric_srst_n | ~core_seen_n;
+
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_srst_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= core_sync;
+    if (hold_request) begin
+      fabric_held <= 1'b1;
+    end else if (ack_seen) begin
+      fabric_held <= 1'b0;
     end
   end
 
-  assign srst_n = fabric_srst_n & core_alive;
+  assign srst_n = ~(hold_request | fabric_held);
   assign bridge_alive = srst_n;
 
   // Take the answer toggle through three stages, one more than the core reset, so that a reset of the core is seen first
