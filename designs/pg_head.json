@@ -41,11 +41,11 @@
       "+test=core_reset+reset_skid",
       "+test=fabric_reset+slave_reset_end+north_edges+row_stripes",
       "+test=backpressure+ready_patterns",
-      "+test=pending_write+cut_writes+late_answer",
+      "+test=pending_write+cut_writes+late_answer+short_core_reset",
       "+test=mesh_lines",
       "+test=swap_order",
       "+test=tile_edges+far_edges+west_kites",
-      "+test=busy_rules"
+      "+test=busy_rules+mbist_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -180,15 +180,33 @@ module miyakodori_pg_tb;
     forever #1.25 fabric_clk = ~fabric_clk;
   end
 
+  // A long test raises the limit while it runs
+  real watchdog_us;
+
   initial begin
-    real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 120.0;
-    #(limit_us * 1000.0);
-    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test_name);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 120.0;
+    while ($realtime < watchdog_us * 1000.0) #(watchdog_us * 1000.0 - $realtime + 0.001);
+    $display("BENCH FAIL: watchdog after %0.1f us in test %s", watchdog_us, test_name);
     $finish;
   end
 
   always @(posedge fabric_clk) fabric_cycle <= fabric_cycle + 1;
+
+  // Times of the latest rising edges, for pulses placed clear of both clocks
+  realtime core_rise_time;
+  realtime core_rise_before;
+  realtime fabric_rise_time;
+  realtime fabric_rise_before;
+
+  always @(posedge core_clk) begin
+    core_rise_before = core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_rise_before = fabric_rise_time;
+    fabric_rise_time = $realtime;
+  end
 
   // Core reset in the model and in the receivers
   function automatic void reset_state();
@@ -323,6 +341,13 @@ module miyakodori_pg_tb;
   logic [31:0] response_data;
   bit response_error;
   bit error_started;
+
+  // Core cycle of the last address phase that this slave took
+  longint address_phase_cycle;
+
+  always @(posedge fabric_clk) begin
+    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) address_phase_cycle = core_cycle;
+  end
 
   // Drives right after the fabric_clk edge at which the request was posted
   always begin
@@ -2050,6 +2075,501 @@ module miyakodori_pg_tb;
     check_frame_counts();
   endtask
 
+  // Every failure of a sweep is printed, but only the first few count as bench errors
+  localparam int SWEEP_FAIL_LIMIT = 10;
+  int sweep_failures;
+
+  function automatic void sweep_fail(string message);
+    sweep_failures++;
+    if (sweep_failures <= SWEEP_FAIL_LIMIT) fail(message);
+    else $display("  FAIL (beyond the first %0d, not counted): %s", SWEEP_FAIL_LIMIT, message);
+  endfunction
+
+  function automatic void sweep_close();
+    if (sweep_failures > SWEEP_FAIL_LIMIT) fail($sformatf("%0d more failures of the sweep, listed above", sweep_failures - SWEEP_FAIL_LIMIT));
+  endfunction
+
+  // Tile in flight for the self-test window sweep
+  localparam int START_SPACING = 35;
+  localparam string ANSWER_LABELS [2] = '{"ERROR", "OKAY"};
+  localparam int TILE_LIMIT = 4000;
+  longint tile_accept;
+  bit tile_reached [HEADS];
+  int read_cycles;
+  int status_reads_checked;
+  logic [31:0] idle_status;
+
+  // A small quad in the first rows of the window, the whole tile
+  function automatic quad_t window_quad(int origin_x, int origin_y);
+    quad_t quad;
+    quad = source.random_quad(origin_x + 16 * random_range(2, 248) + random_range(0, 15), origin_y + random_range(4, 40),
+                              16 * random_range(1, 3) + random_range(0, 15), 16 * random_range(2, 4));
+    quad.last = 1'b1;
+    return quad;
+  endfunction
+
+  // Reads STATUS (head < 0) or a head's STATUS while the tile is out, and checks the idle flags
+  //
+  // The quad is in a head from the time it has left the top's pipeline, which a read with QUAD_BUSY
+  // clear shows for every head, or from a read that shows that head busy. From then until its last
+  // frame word has left, the head must not read idle. A head whose last word had left when the
+  // read completed is not checked, because the read may have sampled after it.
+  task automatic read_tile_status(int head);
+    logic [31:0] data;
+    bit error;
+    logic [HEADS-1:0] reached;
+    logic [HEADS-1:0] owed;
+    logic [HEADS-1:0] wrong;
+    longint begin_cycle;
+    longint issued;
+    for (int h = 0; h < HEADS; h++) reached[h] = tile_reached[h];
+    begin_cycle = core_cycle;
+    read_register(head < 0 ? REG_STATUS : head_register(head, HEAD_STATUS), data, error);
+    if (int'(core_cycle - begin_cycle) > read_cycles) read_cycles = int'(core_cycle - begin_cycle);
+    issued = address_phase_cycle - tile_accept;
+    if (error) begin
+      sweep_fail($sformatf("status read %0d cycles after the quad got ERROR", issued));
+      return;
+    end
+    for (int h = 0; h < HEADS; h++) owed[h] = model.expected[h].size() > 0;
+    if (head < 0 ? owed == 0 : !owed[head]) return;
+    status_reads_checked++;
+    if (head < 0) begin
+      wrong = data[15:8] & owed & (data[3] ? reached : 8'hFF);
+      if (wrong != 0) begin
+        sweep_fail($sformatf("STATUS read 0x%08h, address phase %0d cycles after the quad, shows heads %b idle with the tile in them",
+                             data, issued, wrong));
+      end
+      if (data[1]) sweep_fail($sformatf("STATUS read 0x%08h, %0d cycles after the quad, shows MBIST_BUSY with the tile out", data, issued));
+      for (int h = 0; h < HEADS; h++) begin
+        if (!data[3] || !data[8 + h]) tile_reached[h] = 1'b1;
+      end
+    end else begin
+      if (data[0] && reached[head]) begin
+        sweep_fail($sformatf("head %0d STATUS read 0x%08h, address phase %0d cycles after the quad, shows IDLE with the tile in it",
+                             head, data, issued));
+      end
+      if (data[1]) sweep_fail($sformatf("head %0d STATUS read 0x%08h, %0d cycles after the quad, shows MBIST_BUSY with the tile out", head, data, issued));
+      if (!data[0]) tile_reached[head] = 1'b1;
+    end
+  endtask
+
+  // One tile with three starts, the first due delay cycles after the quad
+  task automatic mbist_window_tile(int delay, quad_t quad, inout int answers [4], output bit broken);
+    logic [31:0] unused;
+    bit error;
+    bit okay;
+    bit delivered;
+    bit started;
+    int quads_before;
+    int reads_before;
+    int head;
+    int index;
+    longint last_word;
+    string starts;
+    logic [31:0] status;
+    broken = 1'b0;
+    started = 1'b0;
+    starts = "";
+    reads_before = status_reads_checked;
+    head = delay % HEADS;
+    for (int h = 0; h < HEADS; h++) tile_reached[h] = 1'b0;
+
+    // Offer the quad at a random phase of the fabric clock
+    repeat (random_range(0, 6)) @(posedge core_clk);
+    quads_before = quads_accepted;
+    source.queue.push_back(quad);
+    while (quads_accepted == quads_before) @(posedge core_clk);
+    tile_accept = last_accept_cycle;
+
+    // Read the status before the first start, from a point that moves with the delay
+    while (core_cycle < tile_accept + delay % START_SPACING) @(posedge core_clk);
+    index = 0;
+    while (core_cycle + read_cycles + 4 < tile_accept + delay) begin
+      read_tile_status(index % 2 == 0 ? -1 : (head + index / 2) % HEADS);
+      index++;
+    end
+
+    // Start three times back to back, the first with its address phase at the delay
+    @(posedge fabric_clk);
+    while (core_cycle + 3 < tile_accept + delay) @(posedge fabric_clk);
+    for (int k = 0; k < 3; k++) begin
+      ahb_transfer(1'b1, REG_MBIST_START, 32'h1, 3'd2, unused, error);
+      okay = !error;
+      delivered = frames_done();
+      starts = {starts, $sformatf(" %0d %s", address_phase_cycle - tile_accept, ANSWER_LABELS[okay])};
+      answers[2 * delivered + okay]++;
+      if (okay && !delivered) begin
+        sweep_fail($sformatf("MBIST_START with its address phase %0d cycles after the quad got OKAY, with the tile's frames not yet delivered",
+                             address_phase_cycle - tile_accept));
+        broken = 1'b1;
+      end
+      if (okay && !started) begin
+        start_mbist_watch();
+        started = 1'b1;
+      end
+    end
+
+    // Read the status until the last frame word has left
+    index = 0;
+    while (!frames_done() && core_cycle < tile_accept + TILE_LIMIT) begin
+      read_tile_status(index % 2 == 0 ? -1 : (head + index / 2) % HEADS);
+      index++;
+    end
+    while (!frames_done() && core_cycle < tile_accept + TILE_LIMIT) @(posedge core_clk);
+    for (int h = 0; h < HEADS; h++) begin
+      if (model.expected[h].size() > 0) begin
+        sweep_fail($sformatf("head %0d still owes %0d frame words %0d cycles after the quad", h, model.expected[h].size(), TILE_LIMIT));
+        broken = 1'b1;
+      end
+    end
+    last_word = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      if (last_word_cycle[h] - tile_accept > last_word) last_word = last_word_cycle[h] - tile_accept;
+    end
+    $display("  delay %3d: starts at%s, %0d status reads checked, last frame word %0d cycles after the quad",
+             delay, starts, status_reads_checked - reads_before, last_word);
+    if (broken) return;
+
+    // Let a start taken after the frames run its self-test, which must pass
+    if (started) begin
+      wait_mbist(status);
+      if (status[2]) sweep_fail("STATUS.MBIST_FAIL set by the self-test after the tile");
+      read_check(head_register(head, HEAD_STATUS), 32'h4, 32'h0000_000E);
+      idle_status = HEAD_STATUS_IDLE | 32'h4;
+    end
+
+    // Check that the block is idle again and that no refused start left a trace
+    wait_heads_idle();
+    read_check(REG_STATUS, STATUS_IDLE);
+    read_check(head_register(head, HEAD_STATUS), idle_status);
+  endtask
+
+  // Self-test starts against the end of a one-quad tile
+  //
+  // Every head has the same window and a frame of 256 mirrors by 8 rows, one mirror a pixel, so
+  // every head draws the quad and sends a frame of 64 words. Three starts follow each tile at a
+  // delay that grows by one core cycle a tile. A start must get ERROR until the last frame word
+  // has left. Status reads fill the bus around the starts, so over the sweep they sample the
+  // idle flags at every distance from the quad.
+  task automatic test_mbist_window();
+    int first_delay;
+    int last_delay;
+    int origin_x;
+    int origin_y;
+    int window_x [HEADS];
+    int window_y [HEADS];
+    int mesh_x [MESH_NODES];
+    int mesh_y [MESH_NODES];
+    int answers [4];
+    int totals [4];
+    bit broken;
+    if (!$value$plusargs("first_delay=%d", first_delay)) first_delay = 0;
+    if (!$value$plusargs("last_delay=%d", last_delay)) last_delay = 130;
+    $display("MBIST_START three times from %0d to %0d core cycles after a one-quad tile, seed %0d", first_delay, last_delay, seed);
+    sweep_failures = 0;
+    status_reads_checked = 0;
+    read_cycles = 40;
+    totals = '{0, 0, 0, 0};
+    watchdog_us += 0.6 * (last_delay - first_delay + 1);
+
+    // Give every head the same window and geometry, with a zero mesh
+    wait_heads_idle();
+    for (int n = 0; n < MESH_NODES; n++) begin
+      mesh_x[n] = 0;
+      mesh_y[n] = 0;
+    end
+    write_mesh(mesh_x, mesh_y);
+    origin_x = CELL * random_range(0, 6) + 16 * random_range(0, 4000);
+    origin_y = CELL * random_range(0, 6) + 16 * random_range(0, 4000);
+    for (int h = 0; h < HEADS; h++) begin
+      window_x[h] = origin_x;
+      window_y[h] = origin_y;
+    end
+    write_windows(window_x, window_y);
+    write_ok(HEAD_ALL + CTRL, 32'h1);
+    write_geometry(-1, frame_geometry(256, 8, 0, 0, 255, 0, 0, 256, 32));
+    commit();
+    $display("  window at (%0d, %0d) in every head", origin_x, origin_y);
+
+    // Send a first tile, which takes the swap
+    source.queue.push_back(window_quad(origin_x, origin_y));
+    wait_frames(20000);
+    wait_swap_done();
+    wait_heads_idle();
+    read_check(REG_STATUS, STATUS_IDLE);
+
+    // Keep MBIST_DONE as an earlier test left it
+    read_ok(head_register(0, HEAD_STATUS), idle_status);
+    if ((idle_status & ~32'h4) !== HEAD_STATUS_IDLE) fail($sformatf("head 0 STATUS read 0x%08h before the sweep, expected IDLE alone or with MBIST_DONE", idle_status));
+
+    // Sweep the delay, one tile each
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      answers = '{0, 0, 0, 0};
+      mbist_window_tile(delay, window_quad(origin_x, origin_y), answers, broken);
+      for (int k = 0; k < 4; k++) totals[k] += answers[k];
+      if (broken) begin
+        $display("  sweep stopped at delay %0d, whose tile left the heads out of step with the model", delay);
+        model.reset();
+        break;
+      end
+    end
+    $display("  starts with the tile out: %0d ERROR, %0d OKAY; after its last frame word: %0d ERROR, %0d OKAY; %0d status reads checked",
+             totals[0], totals[1], totals[2], totals[3], status_reads_checked);
+    sweep_close();
+  endtask
+
+  // Read or write that gives up after limit fabric cycles; the bus is then stuck, so the run ends
+  task automatic timed_transfer(bit write, logic [15:0] address, logic [31:0] write_data, output logic [31:0] read_data,
+                                output bit error, output int cycles);
+    bit answered;
+    longint start;
+    answered = 1'b0;
+    start = fabric_cycle;
+    fork
+      begin
+        ahb_transfer(write, address, write_data, 3'd2, read_data, error);
+        answered = 1'b1;
+      end
+      repeat (400) @(posedge fabric_clk);
+    join_any
+    disable fork;
+    cycles = int'(fabric_cycle - start);
+    if (!answered) begin
+      fail($sformatf("access to 0x%04h (write %0d) got no answer in 400 fabric cycles", address, write));
+      $display("BENCH FAIL: %0d errors", results.errors);
+      $finish;
+    end
+  endtask
+
+  // Distance in ns from a time to the nearest rising edge of a clock
+  function automatic real edge_distance(realtime at, realtime last_rise, realtime rise_before);
+    real period;
+    real phase;
+    period = last_rise - rise_before;
+    phase = at - last_rise;
+    phase = phase - period * $floor(phase / period);
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  function automatic bit clear_of_edges(realtime at);
+    return edge_distance(at, core_rise_time, core_rise_before) >= 0.015 && edge_distance(at, fabric_rise_time, fabric_rise_before) >= 0.015;
+  endfunction
+
+  // Pulses core_rst_n low, starting phase ns after a fabric_clk edge, each end at least 15 ps from any clock edge
+  task automatic short_core_pulse(real phase, real width, output real fabric_phase, output real core_phase);
+    realtime assert_at;
+    realtime release_at;
+    @(posedge fabric_clk);
+    assert_at = $realtime + phase;
+    while (!clear_of_edges(assert_at)) assert_at += 0.02;
+    release_at = assert_at + width;
+    while (!clear_of_edges(release_at)) release_at += 0.02;
+    #(assert_at - $realtime);
+    fabric_phase = $realtime - fabric_rise_time;
+    core_phase = $realtime - core_rise_time;
+    core_rst_n = 1'b0;
+    core_assert_cycle = core_cycle;
+    core_release_cycle = 64'h7FFF_FFFF;
+    reset_state();
+    #(release_at - assert_at);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+  endtask
+
+  function automatic real pulse_width(int index);
+    case (index)
+      0: return 0.06;
+      1: return 0.35;
+      2: return 1.0;
+      default: return 2.0;
+    endcase
+  endfunction
+
+  // Appends a finding to a case's list
+  function automatic void note_problem(inout string problems, input string message);
+    problems = problems.len() == 0 ? message : {problems, "; ", message};
+  endfunction
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] want, string what, inout string problems);
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    timed_transfer(1'b0, address, 32'h0, data, error, cycles);
+    if (error) note_problem(problems, $sformatf("%s got ERROR", what));
+    else if (data !== want) note_problem(problems, $sformatf("%s read 0x%08h, expected 0x%08h", what, data, want));
+  endtask
+
+  // One case of a point: a normal reset, accesses, the pulse, then an idle bus or reads
+  localparam int IDLE_BUS = 0;
+  localparam int READS_AFTER = 1;
+
+  task automatic short_reset_case(int head, real phase, real width, bit odd, int mode, logic [31:0] id,
+                                  output string problems, output string timing);
+    logic [31:0] data;
+    logic [31:0] window;
+    logic [31:0] origin;
+    bit error;
+    bit port_due;
+    bit due;
+    int cycles;
+    int polls;
+    real fabric_phase;
+    real core_phase;
+    problems = "";
+    timing = "";
+
+    // Put both halves of the bridge in their reset state
+    core_reset_pulse(random_range(12, 30));
+    wait_core_reset_at_port();
+
+    // Make three accesses, or two or four
+    window = 32'(random_range(1, 20'hFFFFF));
+    @(posedge fabric_clk);
+    timed_transfer(1'b1, head_register(head, WINDOW_X), window, data, error, cycles);
+    if (error) note_problem(problems, "WINDOW_X write before the pulse got ERROR");
+    if (odd || random_range(0, 1) == 1) begin
+      repeat (odd ? 1 : 2) begin
+        @(posedge fabric_clk);
+        timed_transfer(1'b0, REG_ID, 32'h0, data, error, cycles);
+        if (error || data !== id) note_problem(problems, $sformatf("ID read before the pulse gave 0x%08h, error %0d", data, error));
+      end
+    end
+    @(posedge fabric_clk);
+    timed_transfer(1'b1, head_register(head, THRESHOLD), 32'h3C, data, error, cycles);
+    if (error) note_problem(problems, "THRESHOLD write before the pulse got ERROR");
+    repeat (random_range(1, 2)) @(posedge fabric_clk);
+
+    short_core_pulse(phase, width, fabric_phase, core_phase);
+    timing = $sformatf("%0.3f ns after a fabric edge, %0.3f ns after a core edge", fabric_phase, core_phase);
+
+    // Leave the bus idle, then check that the writes before the pulse are gone
+    if (mode == IDLE_BUS) begin
+      #2000;
+      @(posedge fabric_clk);
+      expect_read(head_register(head, THRESHOLD), 32'h80, $sformatf("head %0d THRESHOLD", head), problems);
+      expect_read(head_register(head, WINDOW_X), 32'h0, $sformatf("head %0d WINDOW_X", head), problems);
+      return;
+    end
+
+    // Poll ID from the end of the reset, or from the release. ERROR is allowed until the port must serve again.
+    if (mode == READS_AFTER) begin
+      while (core_cycle <= core_reset_end()) @(posedge core_clk);
+    end
+    port_due = 1'b0;
+    polls = 0;
+    fork
+      begin
+        wait_core_reset_at_port();
+        port_due = 1'b1;
+      end
+      begin
+        forever begin
+          @(posedge fabric_clk);
+          due = port_due;
+          timed_transfer(1'b0, REG_ID, 32'h0, data, error, cycles);
+          polls++;
+          if (!error) begin
+            if (data !== id) note_problem(problems, $sformatf("ID read 0x%08h in %0d fabric cycles, expected 0x%08h", data, cycles, id));
+            timing = {timing, $sformatf(", ID served at poll %0d in %0d fabric cycles", polls, cycles)};
+            break;
+          end
+          if (due) note_problem(problems, "ID read got ERROR after the port must serve again");
+          if (due || polls >= 40) break;
+        end
+      end
+    join
+
+    // Check that every read answers for its own register
+    expect_read(head_register(head, FRAME_SIZE), 32'h0438_0780, $sformatf("head %0d FRAME_SIZE", head), problems);
+    expect_read(REG_ID, id, "ID", problems);
+    origin = 32'(random_range(1, 20'hFFFFF));
+    @(posedge fabric_clk);
+    timed_transfer(1'b1, head_register(head, ORIGIN_X), origin, data, error, cycles);
+    if (error) note_problem(problems, $sformatf("head %0d ORIGIN_X write got ERROR", head));
+    expect_read(head_register(head, ORIGIN_X), origin, $sformatf("head %0d ORIGIN_X after writing it", head), problems);
+  endtask
+
+  // Core reset pulses shorter than a fabric cycle
+  //
+  // Each point of the grid gives the pulse's start after a fabric_clk edge and its width. Phases
+  // step by a ninth of the fabric period for each width and are staggered between widths, so the
+  // grid as a whole steps by 69 ps. A normal core reset first puts both halves of the bridge in
+  // step, then an odd or even count of accesses precedes the pulse. After it, the bus stays idle
+  // for 2 us and the writes made before the pulse must be gone, or reads start once the reset has
+  // ended, or at the release, and each must return its own register.
+  localparam int PULSE_WIDTHS = 4;
+  localparam int PULSE_PHASES = 9;
+  localparam string MODE_LABELS [3] = '{"idle bus", "reads after the reset", "reads during the reset"};
+  localparam string PARITY_LABELS [2] = '{"even", "odd"};
+
+  task automatic test_short_core_reset();
+    logic [31:0] id;
+    real offset;
+    real phase;
+    real width;
+    int point;
+    int failed_points;
+    int failed_cases [6];
+    bit point_failed;
+    string problems;
+    string timing;
+    string outcome;
+    string details [$];
+    string summary;
+    offset = 0.001 * random_range(0, 68);
+    $display("Core reset pulses of 60 ps to 2 ns at %0d phases of fabric_clk, seed %0d, phases offset by %0.3f ns",
+             PULSE_WIDTHS * PULSE_PHASES, seed, offset);
+    $display("  cases at each point: even and odd access counts, each with %s, %s and %s", MODE_LABELS[0], MODE_LABELS[1], MODE_LABELS[2]);
+    sweep_failures = 0;
+    failed_points = 0;
+    failed_cases = '{0, 0, 0, 0, 0, 0};
+    watchdog_us += 7.0 * PULSE_WIDTHS * PULSE_PHASES;
+    read_ok(REG_ID, id);
+    if (id[31:8] !== 24'h4D50_01) fail($sformatf("ID read 0x%08h", id));
+
+    point = 0;
+    for (int k = 0; k < PULSE_PHASES; k++) begin
+      for (int w = 0; w < PULSE_WIDTHS; w++) begin
+        phase = offset + 2.5 * (k * PULSE_WIDTHS + w) / (PULSE_PHASES * PULSE_WIDTHS);
+        width = pulse_width(w);
+        point++;
+        outcome = "";
+        point_failed = 1'b0;
+        details.delete();
+        for (int c = 0; c < 6; c++) begin
+          short_reset_case(point % HEADS, phase, width, c / 3, c % 3, id, problems, timing);
+          if (c == 3) outcome = {outcome, "; "};
+          if (c % 3 == 0) outcome = {outcome, PARITY_LABELS[c / 3]};
+          else outcome = {outcome, ","};
+          outcome = {outcome, problems.len() == 0 ? " pass" : " FAIL"};
+          if (problems.len() > 0) begin
+            failed_cases[c]++;
+            point_failed = 1'b1;
+            details.push_back($sformatf("%s, %s, pulse %s: %s", PARITY_LABELS[c / 3], MODE_LABELS[c % 3], timing, problems));
+          end
+        end
+        $display("  point %0d of %0d, %0.3f ns wide at %0.3f ns: %s", point, PULSE_WIDTHS * PULSE_PHASES, width, phase, outcome);
+        foreach (details[index]) $display("    %s", details[index]);
+        if (point_failed) begin
+          failed_points++;
+          sweep_fail($sformatf("core reset pulse %0.3f ns wide at %0.3f ns: %s", width, phase, details[0]));
+        end
+      end
+    end
+    summary = "";
+    for (int c = 0; c < 6; c++) begin
+      if (c > 0) summary = {summary, "; "};
+      summary = {summary, $sformatf("%0d %s, %s", failed_cases[c], PARITY_LABELS[c / 3], MODE_LABELS[c % 3])};
+    end
+    $display("Short core resets: %0d of %0d points failed; cases failed: %s", failed_points, PULSE_WIDTHS * PULSE_PHASES, summary);
+    sweep_close();
+
+    // Leave both halves in step for whatever follows
+    core_reset_pulse(12);
+    wait_core_reset_at_port();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2072,6 +2592,8 @@ module miyakodori_pg_tb;
       "reset_skid": test_reset_skid();
       "slave_reset_end": test_slave_reset_end();
       "late_answer": test_late_answer();
+      "mbist_window": test_mbist_window();
+      "short_core_reset": test_short_core_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
