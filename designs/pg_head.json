@@ -45,7 +45,7 @@
       "+test=mesh_lines",
       "+test=swap_order",
       "+test=tile_edges+far_edges+west_kites",
-      "+test=busy_rules+mbist_window"
+      "+test=busy_rules+mbist_partial+mbist_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2154,8 +2154,48 @@ module miyakodori_pg_tb;
     end
   endtask
 
+  // Starts the self-test once the heads read idle after a tile's last frame word, and checks a clean run
+  task automatic start_after_frames(output bit okay);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    longint last_word;
+    longint issued;
+    int total;
+    last_word = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      if (last_word_cycle[h] > last_word) last_word = last_word_cycle[h];
+    end
+
+    // Start with every head idle
+    wait_heads_idle();
+    write_register(REG_MBIST_START, 32'h1, error);
+    issued = address_phase_cycle - last_word;
+    okay = !error;
+    if (error) begin
+      sweep_fail($sformatf("MBIST_START with its address phase %0d cycles after the last frame word, every head read idle, got ERROR", issued));
+      return;
+    end
+    start_mbist_watch();
+    read_ok(REG_STATUS, status);
+    if (!status[1]) sweep_fail($sformatf("STATUS read 0x%08h right after an accepted MBIST_START, MBIST_BUSY clear", status));
+
+    // Wait for the end and count the miscompares
+    wait_mbist(status);
+    if (status[2]) sweep_fail($sformatf("STATUS read 0x%08h at the end of the self-test after the tile, MBIST_FAIL set", status));
+    total = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      read_check(head_register(h, HEAD_STATUS), 32'h4, 32'h0000_000E);
+      read_ok(head_register(h, MBIST_FAIL_COUNT), data);
+      total += int'(data[15:0]);
+    end
+    if (total != 0) sweep_fail($sformatf("%0d miscompares in the self-test after the tile", total));
+    $display("  start %0d cycles after the last frame word: OKAY, MBIST_DONE with %0d miscompares", issued, total);
+    idle_status = HEAD_STATUS_IDLE | 32'h4;
+  endtask
+
   // One tile with three starts, the first due delay cycles after the quad
-  task automatic mbist_window_tile(int delay, quad_t quad, inout int answers [4], output bit broken);
+  task automatic mbist_window_tile(int delay, quad_t quad, bit start_after, inout int answers [4], output bit broken);
     logic [31:0] unused;
     bit error;
     bit okay;
@@ -2231,6 +2271,16 @@ module miyakodori_pg_tb;
              delay, starts, status_reads_checked - reads_before, last_word);
     if (broken) return;
 
+    // Start once more after the last frame word, which must be taken
+    if (start_after && !started) begin
+      start_after_frames(okay);
+      answers[2 + okay]++;
+      wait_heads_idle();
+      read_check(REG_STATUS, STATUS_IDLE);
+      read_check(head_register(head, HEAD_STATUS), idle_status);
+      return;
+    end
+
     // Let a start taken after the frames run its self-test, which must pass
     if (started) begin
       wait_mbist(status);
@@ -2245,35 +2295,16 @@ module miyakodori_pg_tb;
     read_check(head_register(head, HEAD_STATUS), idle_status);
   endtask
 
-  // Self-test starts against the end of a one-quad tile
+  // Same window and geometry in every head, with a zero mesh, so every head draws every quad
   //
-  // Every head has the same window and a frame of 256 mirrors by 8 rows, one mirror a pixel, so
-  // every head draws the quad and sends a frame of 64 words. Three starts follow each tile at a
-  // delay that grows by one core cycle a tile. A start must get ERROR until the last frame word
-  // has left. Status reads fill the bus around the starts, so over the sweep they sample the
-  // idle flags at every distance from the quad.
-  task automatic test_mbist_window();
-    int first_delay;
-    int last_delay;
-    int origin_x;
-    int origin_y;
+  // A first tile takes the swap. MBIST_DONE is kept as an earlier test left it.
+  task automatic window_setup(output int origin_x, output int origin_y);
     int window_x [HEADS];
     int window_y [HEADS];
     int mesh_x [MESH_NODES];
     int mesh_y [MESH_NODES];
-    int answers [4];
-    int totals [4];
-    bit broken;
-    if (!$value$plusargs("first_delay=%d", first_delay)) first_delay = 0;
-    if (!$value$plusargs("last_delay=%d", last_delay)) last_delay = 130;
-    $display("MBIST_START three times from %0d to %0d core cycles after a one-quad tile, seed %0d", first_delay, last_delay, seed);
-    sweep_failures = 0;
-    status_reads_checked = 0;
-    read_cycles = 40;
-    totals = '{0, 0, 0, 0};
-    watchdog_us += 0.6 * (last_delay - first_delay + 1);
 
-    // Give every head the same window and geometry, with a zero mesh
+    // Load the mesh, the windows and the geometry
     wait_heads_idle();
     for (int n = 0; n < MESH_NODES; n++) begin
       mesh_x[n] = 0;
@@ -2299,14 +2330,45 @@ module miyakodori_pg_tb;
     wait_heads_idle();
     read_check(REG_STATUS, STATUS_IDLE);
 
-    // Keep MBIST_DONE as an earlier test left it
+    // Record the idle head status
     read_ok(head_register(0, HEAD_STATUS), idle_status);
-    if ((idle_status & ~32'h4) !== HEAD_STATUS_IDLE) fail($sformatf("head 0 STATUS read 0x%08h before the sweep, expected IDLE alone or with MBIST_DONE", idle_status));
+    if ((idle_status & ~32'h4) !== HEAD_STATUS_IDLE) fail($sformatf("head 0 STATUS read 0x%08h after the first tile, expected IDLE alone or with MBIST_DONE", idle_status));
+  endtask
+
+  // Self-test starts against the end of a one-quad tile
+  //
+  // Every head has the same window and a frame of 256 mirrors by 8 rows, one mirror a pixel, so
+  // every head draws the quad and sends a frame of 64 words. Three starts follow each tile at a
+  // delay that grows by one core cycle a tile. A start must get ERROR until the last frame word
+  // has left. Status reads fill the bus around the starts, so over the sweep they sample the
+  // idle flags at every distance from the quad. The three starts all come before the last frame
+  // word, so every AFTER_SPACING tiles a fourth start follows once the heads read idle again. It
+  // must be taken and its self-test must pass, and the next tile checks that the frames are right.
+  localparam int AFTER_SPACING = 26;
+
+  task automatic test_mbist_window();
+    int first_delay;
+    int last_delay;
+    int origin_x;
+    int origin_y;
+    int answers [4];
+    int totals [4];
+    bit broken;
+    if (!$value$plusargs("first_delay=%d", first_delay)) first_delay = 0;
+    if (!$value$plusargs("last_delay=%d", last_delay)) last_delay = 130;
+    $display("MBIST_START three times from %0d to %0d core cycles after a one-quad tile, seed %0d", first_delay, last_delay, seed);
+    sweep_failures = 0;
+    status_reads_checked = 0;
+    read_cycles = 40;
+    totals = '{0, 0, 0, 0};
+    watchdog_us += 0.6 * (last_delay - first_delay + 1) + 3.0 * ((last_delay - first_delay) / AFTER_SPACING + 1);
+
+    window_setup(origin_x, origin_y);
 
     // Sweep the delay, one tile each
     for (int delay = first_delay; delay <= last_delay; delay++) begin
       answers = '{0, 0, 0, 0};
-      mbist_window_tile(delay, window_quad(origin_x, origin_y), answers, broken);
+      mbist_window_tile(delay, window_quad(origin_x, origin_y), delay % AFTER_SPACING == AFTER_SPACING / 2, answers, broken);
       for (int k = 0; k < 4; k++) totals[k] += answers[k];
       if (broken) begin
         $display("  sweep stopped at delay %0d, whose tile left the heads out of step with the model", delay);
@@ -2316,6 +2378,201 @@ module miyakodori_pg_tb;
     end
     $display("  starts with the tile out: %0d ERROR, %0d OKAY; after its last frame word: %0d ERROR, %0d OKAY; %0d status reads checked",
              totals[0], totals[1], totals[2], totals[3], status_reads_checked);
+
+    // Send a closing tile after the last self-test
+    if (!broken) begin
+      source.queue.push_back(window_quad(origin_x, origin_y));
+      wait_frames(20000);
+    end
+    sweep_close();
+  endtask
+
+  // Tile of several quads whose last quad the host holds back
+  //
+  // Three small quads accepted back to back are drawn within about 150 core cycles of the last.
+  localparam int DRAW_CYCLES = 160;
+  localparam int PARTIAL_ROUNDS = 3;
+
+  // Reads STATUS (head < 0) or a head's STATUS while the tile's last quad is held back, and checks the idle flags
+  //
+  // A head holds the tile from the time the first quads have left the top's pipeline, which a read
+  // with QUAD_BUSY clear shows for every head, or from a read that shows that head busy.
+  task automatic read_partial_status(int head, logic [HEADS-1:0] holding);
+    logic [31:0] data;
+    bit error;
+    logic [HEADS-1:0] reached;
+    logic [HEADS-1:0] wrong;
+    longint begin_cycle;
+    longint issued;
+    for (int h = 0; h < HEADS; h++) reached[h] = tile_reached[h];
+    begin_cycle = core_cycle;
+    read_register(head < 0 ? REG_STATUS : head_register(head, HEAD_STATUS), data, error);
+    if (int'(core_cycle - begin_cycle) > read_cycles) read_cycles = int'(core_cycle - begin_cycle);
+    issued = address_phase_cycle - tile_accept;
+    if (error) begin
+      sweep_fail($sformatf("status read %0d cycles into the gap got ERROR", issued));
+      return;
+    end
+    status_reads_checked++;
+    if (head < 0) begin
+      wrong = data[15:8] & holding & (data[3] ? reached : 8'hFF);
+      if (wrong != 0) begin
+        sweep_fail($sformatf("STATUS read 0x%08h, address phase %0d cycles into the gap, shows heads %b idle with part of the tile in them",
+                             data, issued, wrong));
+      end
+      if (data[1]) sweep_fail($sformatf("STATUS read 0x%08h, %0d cycles into the gap, shows MBIST_BUSY", data, issued));
+      for (int h = 0; h < HEADS; h++) begin
+        if (!data[3] || !data[8 + h]) tile_reached[h] = 1'b1;
+      end
+    end else begin
+      if (data[0] && holding[head] && reached[head]) begin
+        sweep_fail($sformatf("head %0d STATUS read 0x%08h, address phase %0d cycles into the gap, shows IDLE with part of the tile in it",
+                             head, data, issued));
+      end
+      if (data[1]) sweep_fail($sformatf("head %0d STATUS read 0x%08h, %0d cycles into the gap, shows MBIST_BUSY", head, data, issued));
+      if (!data[0]) tile_reached[head] = 1'b1;
+    end
+  endtask
+
+  // One tile whose last quad follows the others after a gap of some hundred core cycles
+  //
+  // The gap is counted from the acceptance of the quad before it. Status reads run through the
+  // gap. From DRAW_CYCLES on, when the first quads have been drawn, two accesses in three are
+  // starts, which must get ERROR. A start that was taken would show in the next status read,
+  // because the self-test runs for thousands of cycles.
+  task automatic partial_tile(int origin_x, int origin_y, int first_quads, int gap, output bit broken);
+    logic [31:0] status;
+    logic [HEADS-1:0] holding;
+    int passed [HEADS];
+    int quads_before;
+    int reads_before;
+    int starts;
+    int index;
+    int head;
+    bit error;
+    longint last_word;
+    string answers;
+    quad_t quad;
+    broken = 1'b0;
+    starts = 0;
+    answers = "";
+    reads_before = status_reads_checked;
+    head = random_range(0, HEADS - 1);
+    for (int h = 0; h < HEADS; h++) begin
+      tile_reached[h] = 1'b0;
+      passed[h] = model.quads_passed[h];
+    end
+
+    // Send the first quads
+    quads_before = quads_accepted;
+    for (int k = 0; k < first_quads; k++) begin
+      quad = window_quad(origin_x, origin_y);
+      quad.last = 1'b0;
+      source.queue.push_back(quad);
+    end
+    while (quads_accepted < quads_before + first_quads) @(posedge core_clk);
+    tile_accept = last_accept_cycle;
+    for (int h = 0; h < HEADS; h++) holding[h] = model.quads_passed[h] > passed[h];
+    if (holding == 0) fail("no head takes the first quads of the tile");
+
+    // Queue the last quad and hold it back
+    hold_quads = 1'b1;
+    source.queue.push_back(window_quad(origin_x, origin_y));
+
+    // Read the status while the first quads are drawn
+    index = 0;
+    while (core_cycle + read_cycles + 4 < tile_accept + DRAW_CYCLES) begin
+      read_partial_status(index % 2 == 0 ? -1 : (head + index / 2) % HEADS, holding);
+      index++;
+    end
+    while (core_cycle < tile_accept + DRAW_CYCLES) @(posedge core_clk);
+
+    // Start the self-test twice, then read the status, until the gap ends
+    index = 0;
+    while (core_cycle + read_cycles + 4 < tile_accept + gap) begin
+      if (index % 3 != 2) begin
+        write_register(REG_MBIST_START, 32'h1, error);
+        starts++;
+        answers = {answers, $sformatf(" %0d %s", address_phase_cycle - tile_accept, ANSWER_LABELS[!error])};
+        if (!error) begin
+          sweep_fail($sformatf("MBIST_START with its address phase %0d cycles into the gap, %0d of the tile's quads drawn and its last held back, got OKAY",
+                               address_phase_cycle - tile_accept, first_quads));
+          if (!broken) start_mbist_watch();
+          broken = 1'b1;
+        end
+      end else begin
+        read_partial_status(index % 6 == 2 ? -1 : (head + index / 6) % HEADS, holding);
+      end
+      index++;
+    end
+    if (starts < 3) fail($sformatf("a gap of %0d cycles left room for %0d starts", gap, starts));
+
+    // Release the last quad at the end of the gap
+    while (core_cycle < tile_accept + gap) @(posedge core_clk);
+    hold_quads = 1'b0;
+    $display("  %0d quads, gap of %0d cycles: starts at%s, %0d status reads checked",
+             first_quads + 1, gap, answers, status_reads_checked - reads_before);
+    if (broken) wait_mbist(status);
+    while (quads_accepted < quads_before + first_quads + 1) @(posedge core_clk);
+
+    // Check the frames against the model
+    wait_frames(20000);
+    last_word = 0;
+    for (int h = 0; h < HEADS; h++) begin
+      if (last_word_cycle[h] - last_accept_cycle > last_word) last_word = last_word_cycle[h] - last_accept_cycle;
+    end
+    $display("  last frame word %0d cycles after the last quad", last_word);
+    if (broken) return;
+
+    // Check that no refused start left a trace
+    wait_heads_idle();
+    read_check(REG_STATUS, STATUS_IDLE);
+    for (int h = 0; h < HEADS; h++) read_check(head_register(h, HEAD_STATUS), idle_status);
+  endtask
+
+  // Self-test starts while a tile of several quads waits for its last quad
+  //
+  // The set-up is that of mbist_window. Each round sends a tile of two to four quads with a gap of
+  // 350 to 400 core cycles before the last. Starts in the gap must get ERROR and leave no trace.
+  // Once the frames are out, a start must be taken and its self-test must pass, and the next
+  // tile's frames must still match the model.
+  task automatic test_mbist_partial();
+    int origin_x;
+    int origin_y;
+    bit broken;
+    bit okay;
+    quad_t quad;
+    $display("MBIST_START while a tile waits for its last quad, %0d tiles, seed %0d", PARTIAL_ROUNDS, seed);
+    sweep_failures = 0;
+    status_reads_checked = 0;
+    read_cycles = 40;
+    broken = 1'b0;
+    watchdog_us += 5.0 * PARTIAL_ROUNDS;
+    window_setup(origin_x, origin_y);
+
+    // Send each tile with a gap, then start after its frames
+    for (int round = 0; round < PARTIAL_ROUNDS; round++) begin
+      partial_tile(origin_x, origin_y, random_range(1, 3), random_range(350, 400), broken);
+      if (broken) begin
+        $display("  stopped at tile %0d, which the self-test cut", round);
+        break;
+      end
+      start_after_frames(okay);
+      wait_heads_idle();
+      read_check(REG_STATUS, STATUS_IDLE);
+    end
+
+    // Send a closing tile after the last self-test
+    if (!broken) begin
+      for (int k = 0; k < 3; k++) begin
+        quad = window_quad(origin_x, origin_y);
+        quad.last = 1'b0;
+        source.queue.push_back(quad);
+      end
+      source.queue.push_back(window_quad(origin_x, origin_y));
+      wait_frames(20000);
+    end
+    $display("  %0d status reads checked", status_reads_checked);
     sweep_close();
   endtask
 
@@ -2593,6 +2850,7 @@ module miyakodori_pg_tb;
       "slave_reset_end": test_slave_reset_end();
       "late_answer": test_late_answer();
       "mbist_window": test_mbist_window();
+      "mbist_partial": test_mbist_partial();
       "short_core_reset": test_short_core_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
