@@ -25,11 +25,13 @@ First review
        the retry performs it again. A fabric reset alone lets the core see a toggle
        while the held data changes.
      - high
-     - Each bridge half is reset by either domain's reset, synchronized to its own
-       clock, so both toggles restart at 0. An access while either domain is in
-       reset gets ERROR.
+     - Each bridge half is reset by either domain's reset, of any length,
+       synchronized to its own clock, and the fabric half stays held until the
+       core half has acknowledged, so both toggles restart at 0. An access while
+       either domain is in reset gets ERROR.
      - Bench run ``test=pending_write``: each reset alone during a pending write,
-       then the retry, with exactly one effect.
+       then the retry, with exactly one effect. ``test=short_core_reset``: core
+       reset pulses of 60 ps to 2 ns across the fabric period.
    * - R2
      - A quad inside mesh cell 0 with its east vertices on x = 0x20000 takes
        fraction 0 from the wrong cell, leaving gaps along every internal mesh line.
@@ -60,10 +62,13 @@ First review
      - A self-test started during traffic hands the macros over with runs and a
        read-modify-write in flight, corrupting frames and blaming a good macro.
      - medium
-     - A start is taken only when every head is idle (ERROR otherwise), the quad
-       and frame ports stay closed while the test runs, a second start is ignored
-       with a busy status, and both buffers are marked empty at the end.
-     - Bench run ``test=busy_rules``.
+     - A start is taken only when every head is idle, holding no part of a tile
+       (ERROR otherwise), the quad and frame ports stay closed while the test
+       runs, a second start is ignored with a busy status, and both buffers are
+       marked empty at the end.
+     - Bench runs ``test=busy_rules``, ``test=mbist_partial`` (starts while a
+       tile is partly received) and ``test=mbist_window`` (starts swept across
+       the end of a tile's drawing and its frame).
    * - R6
      - With the filter behind the FIFO, one head's quads fill its FIFO and stop the
        broadcast while the other heads idle, about 8.6 states a cycle.

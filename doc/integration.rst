@@ -54,7 +54,7 @@ Placing the block as a macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read ``miyakodori_pg.lef`` after the kit's technology LEF. It gives the
-911.088 x 309.96 um outline, every signal pin at its routed rectangle (M5 on
+911.034 x 309.96 um outline, every signal pin at its routed rectangle (M5 on
 the south edge, M4 on the west edge), ``VDD`` and ``VSS`` as the 43 M9 straps
 of each net on which the bumps land, and obstructions over the whole outline
 on M1 to M9. ``make check-top-lef`` compares every pin of the LEF with the
@@ -126,11 +126,7 @@ Clocks
 on the west edge and are asynchronous to each other. Both must run in
 functional use. In scan shift both run at 100 MHz. A slower ``core_clk`` is
 allowed down to 200 MHz (5 ns) beside ``fabric_clk`` at 400 MHz, as the
-interface specification says (Clocks and resets). Below that, a fabric reset
-can end in the bridge's fabric half before its core half has seen it, and the
-first AHB-Lite access after the reset can return the answer of the access that
-the reset abandoned: the bench's ``late_answer`` passes with the core clock at
-up to 10 ns and fails from 11 ns (record 022).
+interface specification says (Clocks and resets).
 
 The core clock runs on a spine of repeaters along the north strip to a root
 beside the hub. From there, halves of equal wire length and buffer count reach
@@ -138,18 +134,17 @@ the clock pins of the eight heads, and a tap feeds the tree of the block's own
 registers. Below that tap the block's 94 clock gates hang on one branch of
 their own, so that consecutive pipeline stages share most of their clock path
 (record 024). Delay cells at the root put the block's registers level with the
-heads' registers. The routed block puts the heads' registers 7.9 ps ahead of
-its own at SS, and 1.7 and 6.6 ps behind them at TT and FF (record 024).
+heads' registers. The routed block puts the heads' registers 6.7 and 4.7 ps
+ahead of its own at SS and TT, and 1.4 ps behind them at FF (record 027).
 
 The south-edge port budgets count from the mean clock arrival at the block's
 south-edge port registers. Clock your datapath hub with that same arrival at
 every corner, or the 300 ps that the hub takes on its side of each port no
 longer holds. The arrivals below come from the routed block's extracted wires
-with one corner loaded at a time (record 024, measured by ``make
-cross-partition``). They are 20 to 34 ps later than those of release 1.2.
-The block's final parasitics now come from the open extraction that its last
-repair works on, and that extraction puts release 1.2's own registers 27 ps
-later on average at FF than the layout tool's extraction did (record 024). The
+with one corner loaded at a time (record 027, measured by ``make
+cross-partition``). They differ from those of release 1.3 by 8.6 ps at SS
+and less at TT and FF. The block's final parasitics come from the open
+extraction that its last repair works on (record 024). The
 heads' registers drive and capture the ``frame_*``
 ports, so their arrival is taken at each head's clock pin plus the insertion
 delay of the head's timing view, and the spread is that over the eight heads.
@@ -161,14 +156,14 @@ delay of the head's timing view, and the spread is that over the eight heads.
      - Mean arrival at the port registers (ps)
      - Spread over the heads (ps)
    * - SS
-     - 767.2
-     - 15.8
+     - 758.6
+     - 21.8
    * - TT
-     - 593.8
-     - 13.2
+     - 592.6
+     - 18.9
    * - FF
-     - 493.4
-     - 11.9
+     - 496.2
+     - 17.1
 
 Port budgets
 ------------
@@ -224,16 +219,18 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low. Assert either
-asynchronously and release it at any time, with its clock running. Each is released through its own synchronizer at the
-west edge, and the interface specification gives the sequence that follows.
+asynchronously and release it at any time, with its clock running. A pulse
+of any length takes effect in full. Each is released through synchronizers at
+the west edge, and the interface specification gives the sequence that follows.
 A core reset reaches every core register within 7 ``core_clk`` cycles of
 assertion and ends everywhere in the same cycle, 8 cycles after
-``core_rst_n`` rises. A fabric reset has ended, as seen at the AHB-Lite port,
+``core_rst_n`` rises, but in the bridge's core half, which follows its fabric
+half. A fabric reset has ended, as seen at the AHB-Lite port,
 at the latest 16 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. Either
 domain can be reset alone, and each half of the bridge is also held in reset
-by the other domain's reset.
+by the other domain's reset, until the other half has seen it.
 
-Hold ``test_mode`` low in functional use, because it bypasses both reset
+Hold ``test_mode`` low in functional use, because it bypasses the reset
 synchronizers. In functional mode the resets are bounded to one period of their
 own clock from the port, with no hold check, since their assertion bears no
 relation to the clock.
@@ -248,10 +245,11 @@ inputs. While both are high, the tile macros' chip enables are held off, so a
 shift leaves the macros' contents alone. The macros are not on a chain. Test
 them with the memory self-test over AHB-Lite (MBIST_START).
 
-Every register is on a chain, except the first stages of the two reset
-synchronizers, whose flops have an asynchronous reset. ASAP7's scan flop has
+Every register is on a chain, except the nine flops of the three reset
+synchronizers, which have an asynchronous reset. ASAP7's scan flop has
 only an inverted output, so a chain may invert. The lengths below are those of
-the routed netlists, traced and shifted by ``make checks`` (release run, record 016).
+the final routed netlists that are handed off, traced and shifted by ``make
+checks`` (release 1.4, record 027).
 
 .. list-table::
    :header-rows: 1
@@ -261,20 +259,20 @@ the routed netlists, traced and shifted by ``make checks`` (release run, record 
      - Scan flops
      - Path
      - Inverts
-   * - 0 to 6
+   * - 0, 1, 3, 4, 6
      - ``core_clk``
      - 13,169 to 13,177
      - ``scan_in[n]``, the block's own core flops, a lockup latch, chain *n*
        of heads 0 to 7, ``scan_out[n]``
      - yes
-   * - 7
+   * - 2, 5, 7
      - ``core_clk``
      - 13,178
-     - as chains 0 to 6
+     - as chains 0, 1, 3, 4 and 6
      - no
    * - 8
      - ``fabric_clk``
-     - 147
+     - 149
      - ``scan_in[8]``, the AHB-Lite slave and its bridge half, a lockup latch,
        ``scan_out[8]``
      - yes
@@ -334,18 +332,16 @@ drop is shared as 0.5% inside the head and 2.5% at the block's level.
      - Limit
      - Power (bench workload, derived macro Liberty)
    * - Head, fed at its M6 pins
-     - 0.37%
+     - 0.43% (VSS), 0.41% (VDD)
      - 0.5%
-     - 37.49 mW
+     - 37.29 mW
    * - Block, fed at the bumps
-     - 1.93% (VSS), 1.61% (VDD)
+     - 1.82% (VSS), 1.50% (VDD)
      - 2.5%
-     - 308.66 mW with the eight heads
+     - 307.11 mW with the eight heads
 
-The head's figures come from the release run of release 1.0 (record 016),
-whose layout every later release rebuilt byte for byte, and the block's from
-its sign-off in record 024. The block's worst point lies at the hub's west
-edge, under the clock tree's buffers, and leaves 0.57% of the block's share.
+Both levels' figures come from their sign-off in record 027. The block's
+worst point leaves 0.68% of the block's share.
 
 Timing exceptions
 -----------------
@@ -462,7 +458,7 @@ plan allowed 8 to 16 lanes. With 16 lanes a frame would take 129,600 cycles
 35,977 at 8 lanes (record 001), 36% more, almost all of it in the gather network
 and the lanes. At the head's final density, the standard-cell area would grow by
 about 2,700 um², so a 16-lane head would need about 32,900 um² against
-28,695 um², and the block about 316,000 um² against 282,401 um². That figure
+28,695 um², and the block about 316,000 um² against 282,384 um². That figure
 is scaled from the cell count and was not laid out.
 
 Known limitations and open items
@@ -471,10 +467,10 @@ Known limitations and open items
 * The tile macros are the kit's abstracts, empty in the GDS, with a derived
   power view. The heads' timing rests on the kit's typical view with a 10%
   derate.
-* The head's setup slack is +0.8 ps at SS.
-* The block carries 2,351 hold buffers (15,417 before, record 024). Its hold
-  chains keep 16 to 24 ps of slack at FF on average against a 6 ps margin,
-  because the repair aims past the margin on the ends that miss it.
+* The block carries 2,247 hold buffers (15,417 in release 1.2, record 024).
+  Its hold chains keep 13 to 42 ps of slack at FF on average by group against
+  a 6 ps margin (``make hold-trace`` on the layout of record 027), because the
+  repair aims past the margin on the ends that miss it.
 * The block's last repair and its final parasitics use OpenROAD's extraction,
   which matched sign-off's, while its earlier stages use the layout tool's,
   which read up to 23 ps of hold differently on single paths (record 024).
@@ -484,14 +480,12 @@ Known limitations and open items
   flat-timing``), not part of the sign-off command.
 * The deck reads a sample of the windows: two draws on the final layouts
   (record 016) found no violation, and the rest of the die was not read.
-* The sign-off's mutant draws pass at both levels, and so do the extra draws:
-  the head's with ``--seed 2`` and ``--seed 3`` and the block's with ``--seed
-  2``, which rose from 24 to 27 of 30 with the bench cases of record 022. Every
-  survivor is equivalent by argument, out of the bench's reach through the
-  block, or shows only with ``test_mode`` high (records 020 and 022). The
-  equivalence arguments are not proved.
-* With a slow ``core_clk`` the bridge can return a stale answer to the first
-  access after a fabric reset. The bench saw it with the core clock at 11 ns
-  and slower, not at 10 ns or faster, over eight phases of the reset (record
-  022). The specification allows 200 MHz and faster, with margin to what
-  passed, and the design is unchanged.
+* The sign-off's mutant draws pass at both levels: the block's kills 30 of
+  30, and the head's 29 of 30, whose survivor holds one of the rasterizer's
+  clock gates open, which changes no register's value (record 027). The extra
+  draws, run on release 1.2's RTL, pass too: the head's with ``--seed 2`` and
+  ``--seed 3`` and the block's with ``--seed 2``, which rose from 24 to 27 of
+  30 with the bench cases of record 022. Every survivor is equivalent by
+  argument, out of the bench's reach through the block, or shows only with
+  ``test_mode`` high (records 020, 022 and 027). The equivalence arguments are
+  not proved.

@@ -31,20 +31,19 @@ Clocks and resets
 
 A core reset reaches every core register, in the top and in every head, within 7
 ``core_clk`` cycles of assertion, and ends for all of them in the same cycle, 8
-cycles after ``core_rst_n`` rises. Outputs are not defined before the reset has
-reached them. A fabric reset takes effect within one ``fabric_clk`` cycle. The
-AHB-Lite slave leaves it 4 ``fabric_clk`` cycles after ``fabric_rst_n`` rises,
-but the two halves of the bridge take longer, because each must see the other
-leave reset through a synchronizer. Until then an access completes with ERROR
-and has no effect. The fabric reset has ended, as seen at the AHB-Lite port, at
-the latest 16 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. The counts in
+cycles after ``core_rst_n`` rises. Only the core half of the clock-domain bridge
+leaves it later, after the fabric half. Outputs are not defined before the reset
+has reached them. A reset pulse of any length takes effect in full. A fabric
+reset takes effect within one ``fabric_clk`` cycle. The AHB-Lite slave leaves it
+4 ``fabric_clk`` cycles after ``fabric_rst_n`` rises, but the bridge takes
+longer, because its fabric half stays in reset until the core half has
+acknowledged the reset. Until then an access completes with ERROR and has no
+effect. The fabric reset has ended, as seen at the AHB-Lite port, at the latest
+16 ``fabric_clk`` cycles after ``fabric_rst_n`` rises. The counts in
 ``fabric_clk`` cycles in this section hold with ``core_clk`` at 1.35 GHz. The
 block also runs with ``core_clk`` as slow as 200 MHz (period 5 ns) beside
 ``fabric_clk`` at 400 MHz: the counts that depend on the core clock then grow,
-and the rules below hold. Slower than that, a fabric reset may end in the fabric
-half before the core half has seen it, and the first access after it can then
-return the answer of the access that the reset abandoned. You can reset one
-domain alone:
+and the rules below hold. You can reset one domain alone:
 
 * A core reset clears every core register, both mesh copies and every head. The
   tile buffers are marked empty, queued quads are discarded and frames in
@@ -58,8 +57,11 @@ domain alone:
   most once, and its write may or may not have landed. Transfers presented while
   the fabric reset is asserted are ignored, with ``ahb_hreadyout`` high and an
   OKAY response.
-* Each half of the bridge is also held in reset by the other domain's reset,
-  so a pending access never takes effect after a reset of either domain.
+* Each half of the bridge is also held in reset by the other domain's reset.
+  The fabric half stays in reset until the core half has seen it there, and the
+  core half leaves reset only after the fabric half, so a pending access never
+  takes effect after a reset of either domain, and every later access gets its
+  own answer.
 
 The first access or quad in the first cycle after a reset ends is accepted
 normally.
@@ -485,14 +487,17 @@ once. The outcome depends on the state:
    * - Otherwise
      - ERROR, nothing changes.
 
-A head is idle when its quad queue is empty, it is not rasterizing, no frame is
-in progress or waiting, and its output is empty. A head also clears its fill
+A head is idle when it holds no part of a tile: its quad queue is empty, it is
+not rasterizing, no quad of an unfinished tile has been drawn, no frame is in
+progress or waiting, and its output is empty. A head is therefore not idle from
+a tile's first quad in its swath until the last word of that tile's frame has
+left. A head also clears its fill
 buffer (256 cycles) after every reset, after the self-test and whenever a buffer
 is handed to the rasterizer, and is not idle while it does. So STATUS.IDLE and
 the top's HEAD_IDLE bits keep their reset value 0 for at least 256 cycles after
 a reset ends, and are set within 320 cycles.
-Start the self-test between tiles: a tile that is partly received when the test
-starts is lost, because both buffers are emptied. QUAD_BUSY stays set for 12
+Start the self-test between tiles, because a start is refused with ERROR while
+a head holds a partly received tile or a frame not yet sent. QUAD_BUSY stays set for 12
 cycles after the last quad has reached the heads, so that their idle flags have
 come back. A quad accepted in the two cycles after a start waits in the top
 until the test ends. While the test runs,

@@ -1,6 +1,161 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends two design faults and one check, and lays out both levels
+again from the mended RTL. The reference model, the constraints and both
+levels' limits are unchanged. Every figure below comes from the sign-off of
+the new layout (record 027), ``make signoff`` with ``--record``, unless its row
+names another record.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Record
+   * - A head reads idle only while no part of a tile is in it: the rasterizer
+       counts a tile from the first quad it takes until the buffer holding it
+       is marked full. MBIST_START is refused from a tile's first quad until
+       its frame's last word has left, also while a tile is partly received.
+       Release 1.3 read idle for two cycles between the end of drawing and the
+       full mark, and a start taken there ran the self-test over the frame
+       being read.
+     - ``rtl/head/pg_rasterizer.sv``; interface specification, Memory
+       self-test
+     - 027
+   * - The bridge halves hand each reset over: the fabric half catches a core
+       reset of any length in a reset synchronizer of its own clock, shows the
+       core half that it is held, and stays held until the core half
+       acknowledges; the core half leaves reset only once the fabric half has
+       let go. A core reset pulse shorter than a fabric cycle had made the core
+       half replay the last write and answer every later read with the
+       previous answer.
+     - ``rtl/top/pg_bridge_fabric.sv``, ``rtl/top/pg_bridge_core.sv``,
+       ``rtl/top/miyakodori_pg.sv``, ``signoff/miyakodori_pg.toml``
+       (crossings); interface specification, Clocks and resets; integration
+       notes, Resets
+     - 027
+   * - Bench tests ``mbist_window``, ``mbist_partial`` and
+       ``short_core_reset``, each failing on release 1.3's RTL.
+     - ``tb/``
+     - 027
+   * - The SLVT share and the scan trace and shift read each level's final
+       routed layout and the handed-off netlists, not the placed layout.
+     - ``tools/checks.mk``
+     - 027
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.3
+     - Release 1.4
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - under the release bars
+     - with ``--record``: head 28 checks, top 29 checks, both modes
+   * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
+     - 0 ps or more
+     - head +0.8 ps, top 0.0 ps
+     - head +10.5 ps, top 0.0 ps (lockup latches), flat timing met
+   * - Hold slack at FF, 8 ps uncertainty
+     - 0 ps or more
+     - head +8.9 ps, top +6.1 ps, flat +6.1 ps
+     - head +6.1 ps, top +6.1 ps in both modes, flat +6.0 ps
+   * - Cells by synthesis (sign-off's count)
+     - head 36,000 planned, top 48,059
+     - head 36,232 (36,200), top 48,059 (48,051)
+     - head 36,672 (36,640), top 47,975 (47,967)
+   * - Top's hold buffers
+     - fewer than 5,000
+     - 2,351
+     - 2,247
+   * - SLVT share of standard cells
+     - at most 28%
+     - head 9.87%, chip 8.93% (placed); 13.38% and 11.97% on the final
+       layouts
+     - head 10.86%, chip 9.74% on the final layouts
+   * - Static IR drop
+     - head 0.5%, top 2.5%
+     - head 0.37%, top 1.93% (VSS) and 1.61% (VDD)
+     - head 0.43% (VSS) and 0.41% (VDD), top 1.82% (VSS) and 1.50% (VDD)
+   * - Power, bench workload, derived macro Liberty
+     -
+     - head 37.49 mW, top 308.66 mW
+     - head 37.29 mW, top 307.11 mW
+   * - Outline of the top
+     - at most 286,000 um²
+     - 911.088 x 309.96 um, 282,401 um²
+     - 911.034 x 309.96 um, 282,384 um²
+   * - Latency and throughput
+     - at most 8 cycles, at least 8.0 states a cycle
+     - 8, 8.000
+     - 8, 8.000
+   * - Hub clock arrival of the port budgets at SS, TT and FF
+     -
+     - 767.2, 593.8, 493.4 ps
+     - 758.6, 592.6, 496.2 ps
+   * - Mutants caught, sign-off's draw (control)
+     - 85% (70%)
+     - head 100% (100%), top 100% (100%)
+     - head 96.7% (100%), top 100% (100%)
+
+The head's static drop rises from 0.37% to 0.43% with its new layout and
+stays within its 0.5% share; where the drop concentrates was not traced. The
+head's hold slack falls from +8.9 to +6.1 ps, still above the repair's margin.
+The release 1.3 SLVT figures on the final layouts come from a clean build of
+its commit 61b9c73.
+
+What integration sees
+~~~~~~~~~~~~~~~~~~~~~
+
+* The block's outline is 0.054 um narrower, 911.034 x 309.96 um; its pins keep
+  their layers and order, and the new LEF and views come with the release.
+* The hub's clock arrival that the south-edge budgets count from is 758.6,
+  592.6 and 496.2 ps at SS, TT and FF.
+* A core reset pulse of any length resets both bridge halves; the bridge's core
+  half leaves reset after its fabric half, and a slow ``core_clk`` no longer
+  gives a stale answer after a fabric reset (bench ``late_answer`` passes with
+  the core clock at 5 to 40 ns).
+* MBIST_START is refused (ERROR, no effect) while any part of a tile is in a
+  head, including a partly received tile.
+* Scan chain 8 holds 149 flops, two more, and chains 2 and 5 no longer
+  invert, as chain 7 (integration notes, Test).
+
+Open items
+~~~~~~~~~~
+
+* The head's mutant draw leaves one survivor, ``u_raster.g_gate[10]``'s clock
+  gate held open, which changes no register's value; the equivalence
+  arguments for the surviving mutants are not proved (records 020 and 022).
+* The top's hold chains keep 13 to 42 ps of slack at FF on average by group
+  against a 6 ps margin, because the repair aims past the margin.
+* The new bench tests see a head's idle state only through sampled register
+  reads, every head holds the tile in them, no test gives a head no part of a
+  tile, their draw wait is estimated, and a start while the last quad is
+  offered is not tested. The bench takes about 61 s in all.
+* The top's earlier stages use the layout tool's extraction, which read up to
+  23 ps of hold differently from OpenROAD's on single paths.
+* The block's timing model covers functional mode only, carries no credit for
+  clock paths shared inside the block, and lumps each pin's wire into one
+  capacitance. The LEF carries no antenna data.
+* ``reset_skid`` depends on the rasterizers' pace to find the skid buffer full.
+* The tile macros are the kit's ``fakeram7_256x32`` abstracts, empty in the
+  GDS, with a typical view derated by 10% and a derived power view.
+* The deck reads a sample of the windows of each layout.
+* Flat timing across the hierarchy is the project's own script, not a check of
+  the sign-off command.
+
 Release 1.3
 -----------
 

@@ -47,7 +47,10 @@ Top units
      - ``fabric_clk``, ``core_clk``
      - Decodes AHB-Lite and carries each access into the core domain as one
        request, with a toggle handshake and held data. Each half is held in reset
-       by either domain's reset.
+       by either domain's reset. The fabric half catches a core reset of any
+       length in a synchronizer of its own, shows the core half that it is held,
+       and stays held until the core half acknowledges. The core half leaves
+       reset only once the fabric half has.
    * - CSR hub
      - ``core_clk``
      - Core-domain register bus to the top's registers and to each head,
@@ -74,8 +77,10 @@ Top units
        has credit.
    * - Reset synchronizers
      - each clock
-     - One per domain at the west edge, bypassed by ``test_mode``. The core reset
-       reaches every head through the same number of registers.
+     - One per domain at the west edge, and one of the core reset in
+       ``fabric_clk`` for the bridge's fabric half, each bypassed by
+       ``test_mode``. The core reset reaches every head through the same number
+       of registers.
 
 Head units
 ----------
@@ -266,8 +271,8 @@ give it.
 Test
 ----
 
-Every register is on a scan chain, except the first stages of the reset
-synchronizers, whose flops have an asynchronous reset. Clock gates are ICG cells
+Every register is on a scan chain, except the nine flops of the three reset
+synchronizers, which have an asynchronous reset. Clock gates are ICG cells
 behind a wrapper, with their test enable on ``scan_en``. The wrapper ORs the
 domain's synchronous reset into the enable, so every gated register takes its
 reset. The top has nine chains. Chains 0 to 7 run in ``core_clk`` from
@@ -352,7 +357,7 @@ than pin access needs, because the aspect fixes the width.
 
 The die follows from the heads. Eight heads of 100.548 um, seven channels and a
 west channel for the lockup latches, and a hub sized by its own cells at 40%
-density give 911.1 um (912.9 um before the warp's constant bits were left out). The heads' 285.39 um and a north strip of
+density give 911.0 um (912.9 um before the warp's constant bits were left out). The heads' 285.39 um and a north strip of
 20.25 um give 309.96 um. The aspect is 2.94:1.
 
 .. list-table::
@@ -362,11 +367,11 @@ density give 911.1 um (912.9 um before the warp's constant bits were left out). 
      - Head
      - Top
    * - Cells after synthesis
-     - 36,232
-     - 48,059 (heads as blocks)
+     - 36,672
+     - 47,975 (heads as blocks)
    * - Die (um)
      - 100.548 x 285.39
-     - 911.09 x 309.96
+     - 911.034 x 309.96
    * - Macros
      - 32 tile macros
      - 8 heads
@@ -378,7 +383,7 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The top was planned at about 30,000 cells of its own logic. Synthesis at SS,
-with the heads as blocks, gives 48,059 (release 1.0, run record 016), so the
+with the heads as blocks, gives 48,059 (release 1.0, run record 016) and 47,975 in release 1.4 (record 027), so the
 plan is corrected to that figure. The sign-off size limit of the top, twice the
 planned 30,000 cells, still holds it. Almost all of the top is registers and
 the warp's multipliers, and the register counts below follow from the

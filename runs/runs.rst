@@ -360,3 +360,14 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 28,695 and 282,401 (die)
      - 026
+   * - Release 1.4 layout: tile idle and bridge reset mended, checks on the
+       final layouts
+     - head, top
+     - GDS, SIGNOFF PASS (``--record``)
+     - +10.5 head, 0.0 top (sign-off)
+     - 0
+     - +6.1 head, +6.1 top (sign-off)
+     - 0
+     - 0
+     - 28,695 and 282,384 (die)
+     - 027

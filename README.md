@@ -1,24 +1,25 @@
 # Miyakodori-PG
 
-**Release 1.3: signed off under the release bars.** The release run (record
-026), one `make release` from a clean clone of commit 61b9c73 with an empty
-`build/`, gives SIGNOFF PASS for the head `pg_head` (29 checks) and
-for the top `miyakodori_pg` (30 checks), in functional and shift
-mode, with every recorded figure repeated within its bar. The project's scan,
+**Release 1.4: signed off by `make signoff` (record 027); its release run
+is next.** Release 1.4 mends two design faults and one check. A head now reads
+idle only while no part of a tile is in it, so MBIST_START is refused from a
+tile's first quad until its frame's last word has left; before, a start taken
+in the two cycles between the end of drawing and the buffer's full mark ran the
+self-test over the frame being read. The halves of the clock-domain bridge now
+hand each reset over, so a core reset pulse of any length resets both halves
+in step; before, a pulse shorter than a fabric cycle made the core half replay
+the last write and answer every later read with the previous answer. The
+SLVT share and the scan trace and shift now read each level's final routed
+layout and handed-off netlists. Both levels were laid out again from the
+mended RTL: `make signoff` gives SIGNOFF PASS for the head `pg_head` and the
+top `miyakodori_pg` in functional and shift mode, and the project's scan,
 four-state, SLVT, flat-timing, withdrawn-macro, pin-order and block-LEF checks
-pass in the same run, and every figure below comes from it unless its row
-names another record. Release 1.3 takes the top's hold buffers back at their
-cause (record 024): the top's clock gates hang on one branch, hold repair pads
-only the ends that miss its margin, and a last repair works on OpenROAD's
-extraction, which found the ends that sign-off found. The top now carries
-2,351 hold buffers instead of 15,417, and M8 ties over the heads bring its
-static drop from 2.42% to 1.93% (record 025). The RTL, the constraints, the
-testbench and the head are unchanged. Open, and listed in the release notes:
-the top's hold chains keep 16 to 24 ps at FF against a 6 ps margin, the
-head's setup slack is +0.8 ps, a core clock slower than 10 ns can return a
-stale answer after a fabric reset (record 022), the equivalence arguments for
-the surviving mutants are not proved, the block's model covers functional mode
-only, and the tile macros are the kit's abstracts and stay empty in the GDS.
+pass; every figure below comes from that run unless its row names another
+record. Open, and listed in the release notes: the head's mutant draw leaves
+one survivor, a clock gate held open, equivalent by argument; the
+equivalence arguments for the surviving mutants are not proved; the top's
+hold repair aims past its margin; the block's model covers functional mode
+only; and the tile macros are the kit's abstracts and stay empty in the GDS.
 
 Miyakodori-PG is the pattern generator of a direct-imaging writer with eight
 optical heads. It takes fractured convex quadrilaterals from the host on one
@@ -37,31 +38,31 @@ Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| 256x64 macro withdrawn | an instance fails at setup | setup stops on `tests/cases/withdrawn_macro` | `make test-withdrawn-macro`, 026 |
+| 256x64 macro withdrawn | an instance fails at setup | setup stops on `tests/cases/withdrawn_macro` | `make test-withdrawn-macro`, 027 |
 | Tile buffers | 2 Mbit on shapes of at most 8 kbit, 2 x 4 interleave | 256 x `fakeram7_256x32` (8 kbit), 32 a head | RTL |
-| Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion and by LATENCY read in mid-frame | bench `test=workload`, `test=backpressure+ready_patterns`, 026 |
-| Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault`, 026 |
-| Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload`, 026 |
-| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +0.8 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 026 |
-| Hold at FF | 8 ps uncertainty | head +8.9 ps, top +6.1 ps in both modes (sign-off); flat +6.1 ps | 026 |
-| Top's hold buffers | fewer than 5,000 | 2,351 (15,417 in release 1.2), chains keeping 16 to 24 ps at FF on average | 024, 026 |
+| Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion and by LATENCY read in mid-frame | bench `test=workload`, `test=backpressure+ready_patterns`, 027 |
+| Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault`, 027 |
+| Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload`, 027 |
+| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +10.5 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 027 |
+| Hold at FF | 8 ps uncertainty | head +6.1 ps, top +6.1 ps in both modes (sign-off); flat +6.0 ps | 027 |
+| Top's hold buffers | fewer than 5,000 | 2,247 (15,417 in release 1.2) | 027, 024 |
 | Fabric clock | 400 MHz, asynchronous | met in the top's sign-off timing; crossings bounded to one core period | 008 |
-| Cells | head 36,000 planned; top 48,059 as the design specification now plans it (30,000 before) | head 36,232, top 48,059 by synthesis against the head's view (36,200 and 48,051 by the sign-off's count); the top's routed cell area 10,118 um² (11,207 in release 1.2) | 026 |
-| SLVT | at most 28% of cells | head 9.87%, whole chip 8.93% of standard cells (routed) | 026 (`make check-slvt`) |
+| Cells | head 36,000 planned; top 48,059 as the design specification now plans it (30,000 before) | head 36,672, top 47,975 by synthesis against the head's view (36,640 and 47,967 by the sign-off's count); the top's routed cell area 10,109 um² (11,207 in release 1.2) | 027 |
+| SLVT | at most 28% of cells | head 10.86%, whole chip 9.74% of standard cells in the final routed layouts | 027 (`make check-slvt`) |
 | Partition utilization | 62% at the start | 61.96% | 002 |
 | Logic band density | at most 65% | 48.4% (densest 10 um bin 58.5%) | 002 |
 | Channels between heads | at most 12 um | 4.05 um | 003 |
-| Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.09 x 309.96 um (282,401 um²), 2.94:1 | 026 |
+| Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.034 x 309.96 um (282,384 um²), 2.94:1 | 027 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
-| Static IR drop | 0.5% head, 2.5% top (2.25% aimed at) | head 0.37%; top 1.93% (VSS) and 1.61% (VDD) from the bumps | 026, 025 |
-| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of the release commit 61b9c73 passed in 19 minutes | 026 |
-| Mutants, sign-off's draw | 85% of all, 70% of control | head 100% (control 100%), top 100% (100%); extra draws on release 1.2's layouts: head `--seed 2` 93.3% (80%), `--seed 3` 90% (100%), top `--seed 2` 90% (90%) | 026, 022 |
-| Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 018 |
-| Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 225 port checks within 2 ps, the rest named with their cause | 019, 026 |
-| GDS and views rebuilt | the manifest's checksums | every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included | 026 |
-| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), under the release bars | 026 |
+| Static IR drop | 0.5% head, 2.5% top (2.25% aimed at) | head 0.43% (VSS) and 0.41% (VDD); top 1.82% (VSS) and 1.50% (VDD) from the bumps | 027 |
+| CI from a clean clone | passes | release 1.3: `.ci/run` with an empty HOME in a fresh clone of its release commit 61b9c73 passed in 19 minutes; release 1.4's follows its release run | 026 |
+| Mutants, sign-off's draw | 85% of all, 70% of control | head 96.7% (control 100%), 29 of 30, top 100% (100%); extra draws on release 1.2's RTL: head `--seed 2` 93.3% (80%), `--seed 3` 90% (100%), top `--seed 2` 90% (90%) | 027, 022 |
+| Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 027 |
+| Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 380 port checks within 2 ps, the rest named with their cause | 019, 027 |
+| GDS and views rebuilt | the manifest's checksums | release 1.3: every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included; release 1.4's follows its release run | 026 |
+| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks and the release comparison N/A), top SIGNOFF PASS (29 checks and the release comparison N/A), with `--record` | 027 |
 
-Power estimates rest on the derived macro Liberty: the head's sign-off in the release run (record 026) gives 37.49 mW, of which 24.06 mW are the 32 macros at full access, and the top's run gives 308.66 mW with the eight heads (308.84 mW in release 1.2). The pictures in `runs/pictures` are made by `make pictures`, the head's from the layout of record 015, which every release since rebuilt byte for byte, and the top's from that of record 024: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
+Power estimates rest on the derived macro Liberty: the head's sign-off (record 027) gives 37.29 mW, of which 24.06 mW are the 32 macros at full access, and the top's gives 307.11 mW with the eight heads (308.66 mW in release 1.3). The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 027: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
 
 The routed head by unit (green rasterizer, yellow gather network, aquamarine quad FIFO, pink lanes, orange self-test, olive trajectory generator, plum packer, blue swath filter and CSR block):
 
@@ -102,7 +103,7 @@ since a run repeats exactly only at the same thread count.
 | `make setup` | Builds the run-time macro set without the withdrawn 256x64 shape |
 | `make synth` | Synthesizes the head and the top at SS |
 | `make layout` | Runs the layout flow of both levels |
-| `make checks` | Runs the project's own checks (scan shift, SLVT share, four-state reset) |
+| `make checks` | Runs the project's own checks on the final routed layouts and handed-off netlists (scan trace and shift, SLVT share, four-state reset) |
 | `make cross-partition` | Reports the routed top's clock offset to the heads, the mean arrival that the port budgets count from, and its hold buffers by interface |
 | `make hold-trace` | Traces the routed top's hold paths by group: each group's clock split, skew and OCV, its ends below the hold margin on the global-route estimates and on the layout routed without repair, and the chains and slack that the repair left |
 | `make pin-order` | Lists the routed top's pins by edge in `build/handoff/pin_order.txt` and checks their order against the flow's pin order, the interface specification and the heads' placement |
@@ -118,6 +119,10 @@ since a run repeats exactly only at the same thread count.
 | `make bench` | Runs the self-checking testbench on the RTL through the sign-off command's design and bench checks, once for each level: one bench of the whole block, whose head-level run checks `pg_head` inside it |
 | `make pictures` | Draws the routed levels by unit and the top's routing demand at global route into `runs/pictures` |
 | `make ci` | The test command: everything that CI runs on a landing |
+
+No script or patch of a functional or metal ECO is in the tree: every release
+builds both levels in full from the RTL, and the flow's only late repair is
+the hold and setup repair of each level's layout.
 
 ## Hand-off
 
