@@ -7,8 +7,11 @@ Release 1.4
 Release 1.4 mends two design faults and one check, and lays out both levels
 again from the mended RTL. The reference model, the constraints and both
 levels' limits are unchanged. Every figure below comes from the sign-off of
-the new layout (record 027), ``make signoff`` with ``--record``, unless its row
-names another record.
+the new layout (record 027) and was repeated by the release run (record 028),
+one ``make release`` from a clean clone of commit 21ae59f with an empty
+``build/``, which gives SIGNOFF PASS at both levels under the release bars;
+CI from another clean clone of that commit passed with the same hand-off
+checksums.
 
 What changed
 ~~~~~~~~~~~~
@@ -63,7 +66,7 @@ Figures
    * - Sign-off
      - SIGNOFF PASS at both levels
      - under the release bars
-     - with ``--record``: head 28 checks, top 29 checks, both modes
+     - under the release bars: head 29 checks, top 30 checks, both modes
    * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
      - 0 ps or more
      - head +0.8 ps, top 0.0 ps
