@@ -126,7 +126,11 @@ Clocks
 on the west edge and are asynchronous to each other. Both must run in
 functional use. In scan shift both run at 100 MHz. A slower ``core_clk`` is
 allowed down to 200 MHz (5 ns) beside ``fabric_clk`` at 400 MHz, as the
-interface specification says (Clocks and resets).
+interface specification says (Clocks and resets). Below 480 MHz (above
+2.08 ns) the bridge's core half can stay in reset after a core reset unless a
+fabric reset ends after it, so a system that runs ``core_clk`` that slow
+releases ``fabric_rst_n`` after the core reset or asserts a fabric reset once
+the core reset has ended (same section).
 
 The core clock runs on a spine of repeaters along the north strip to a root
 beside the hub. From there, halves of equal wire length and buffer count reach

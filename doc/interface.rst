@@ -34,7 +34,8 @@ A core reset reaches every core register, in the top and in every head, within 7
 cycles after ``core_rst_n`` rises. Only the core half of the clock-domain bridge
 leaves it later, after the fabric half. Outputs are not defined before the reset
 has reached them. A reset pulse of any length takes effect in full. A fabric
-reset takes effect within one ``fabric_clk`` cycle. The AHB-Lite slave leaves it
+reset takes effect at the latest at the second ``fabric_clk`` edge after
+``fabric_rst_n`` falls. The AHB-Lite slave leaves it
 4 ``fabric_clk`` cycles after ``fabric_rst_n`` rises, but the bridge takes
 longer, because its fabric half stays in reset until the core half has
 acknowledged the reset. Until then an access completes with ERROR and has no
@@ -43,20 +44,30 @@ effect. The fabric reset has ended, as seen at the AHB-Lite port, at the latest
 ``fabric_clk`` cycles in this section hold with ``core_clk`` at 1.35 GHz. The
 block also runs with ``core_clk`` as slow as 200 MHz (period 5 ns) beside
 ``fabric_clk`` at 400 MHz: the counts that depend on the core clock then grow,
-and the rules below hold. You can reset one domain alone:
+and the rules below hold, with one exception: with ``core_clk`` slower than
+480 MHz (period above 2.08 ns) the core half of the bridge can stay in reset
+after a core reset, and every later AHB-Lite access then waits with
+``ahb_hreadyout`` low. At such a clock, release ``fabric_rst_n`` only after the
+core reset has ended, or assert a fabric reset once it has ended; the port then
+serves as after any fabric reset. You can reset one domain alone:
 
 * A core reset clears every core register, both mesh copies and every head. The
   tile buffers are marked empty, queued quads are discarded and frames in
   progress end without their remaining words. ``quad_ready`` and ``frame_valid``
   stay low until the reset has ended. An AHB-Lite access during a core reset
-  completes with an ERROR response and has no effect. The port serves accesses
+  completes with an ERROR response and has no effect. An access that is
+  waiting for the core when ``core_rst_n`` falls completes with OKAY or ERROR,
+  and the reset clears whatever it wrote. An access that starts after
+  ``core_rst_n`` rises and before the port serves again gets ERROR with no
+  effect, or waits and is served after the reset has ended. The port serves accesses
   again at the latest 6 ``fabric_clk`` cycles after the core reset has ended.
 * A fabric reset clears the AHB-Lite slave and both halves of the clock-domain
   bridge, nothing else. Quads and frames keep flowing. An access that was waiting
   for the core when the fabric reset asserted is abandoned: it takes effect at
-  most once, and its write may or may not have landed. Transfers presented while
-  the fabric reset is asserted are ignored, with ``ahb_hreadyout`` high and an
-  OKAY response.
+  most once, and its write may or may not have landed. Transfers presented
+  from the assertion of ``fabric_rst_n`` until the AHB-Lite slave leaves reset
+  complete with OKAY and have no effect, so start none before the fabric reset
+  has ended.
 * Each half of the bridge is also held in reset by the other domain's reset.
   The fabric half stays in reset until the core half has seen it there, and the
   core half leaves reset only after the fabric half, so a pending access never
@@ -64,7 +75,8 @@ and the rules below hold. You can reset one domain alone:
   own answer.
 
 The first access or quad in the first cycle after a reset ends is accepted
-normally.
+normally. After a core reset ``quad_ready`` is first high at the 10th
+``core_clk`` edge after ``core_rst_n`` rises.
 
 Quad input
 ----------
@@ -277,27 +289,27 @@ and gets ERROR if any head answers ERROR. Reads of 0x1800 to 0x18FF get ERROR.
      - STATUS
      - RO
      - 0x0
-     - [0] IDLE, [1] MBIST_BUSY, [2] MBIST_DONE, [3] MBIST_FAIL, [4] FRAME_ACTIVE, [5] READ_TILE (a tile is in the read buffer), [6] FILL_TILE (the fill buffer holds a complete tile), [12:8] quads queued
+     - [0] IDLE, [1] MBIST_BUSY, [2] MBIST_DONE, [3] MBIST_FAIL, [4] FRAME_ACTIVE, [5] READ_TILE (set from a frame's start until its last mirror run has been read from the buffer), [6] FILL_TILE (the fill buffer holds a complete tile), [12:8] quads queued
    * - 0x08
      - WINDOW_X
      - RW
      - 0
-     - [19:0] pending tile window origin x, in 1/16 pixel
+     - [19:0] pending tile window origin x, unsigned, in 1/16 pixel
    * - 0x0C
      - WINDOW_Y
      - RW
      - 0
-     - [19:0] pending tile window origin y, in 1/16 pixel
+     - [19:0] pending tile window origin y, unsigned, in 1/16 pixel
    * - 0x10
      - WINDOW_X_ACTIVE
      - RO
      - 0
-     - [19:0] window origin x in use for the tile being filtered
+     - [19:0] window origin x, unsigned, in 1/16 pixel, in use for the tile being filtered
    * - 0x14
      - WINDOW_Y_ACTIVE
      - RO
      - 0
-     - [19:0] window origin y in use
+     - [19:0] window origin y, unsigned, in 1/16 pixel, in use
    * - 0x18
      - FRAME_SIZE
      - RW
@@ -492,12 +504,15 @@ not rasterizing, no quad of an unfinished tile has been drawn, no frame is in
 progress or waiting, and its output is empty. A head is therefore not idle from
 a tile's first quad in its swath until the last word of that tile's frame has
 left. A head also clears its fill
-buffer (256 cycles) after every reset, after the self-test and whenever a buffer
-is handed to the rasterizer, and is not idle while it does. So STATUS.IDLE and
+buffer (256 cycles) after every reset and whenever a buffer
+is handed to the rasterizer, and is not idle while it does. No clear follows
+the self-test, which leaves every word 0, so a head with no quad waiting is
+idle from the cycle after MBIST_BUSY clears. So STATUS.IDLE and
 the top's HEAD_IDLE bits keep their reset value 0 for at least 256 cycles after
 a reset ends, and are set within 320 cycles.
 Start the self-test between tiles, because a start is refused with ERROR while
-a head holds a partly received tile or a frame not yet sent. QUAD_BUSY stays set for 12
+a head holds a partly received tile or a frame not yet sent, so the test loses
+no quad that a head has taken. QUAD_BUSY stays set for 12
 cycles after the last quad has reached the heads, so that their idle flags have
 come back. A quad accepted in the two cycles after a start waits in the top
 until the test ends. While the test runs,
@@ -507,8 +522,8 @@ down r0 w1; down r1 w0; up r0), 2,560 accesses to every macro, with backgrounds
 of all zeros and all ones. The first failing read records its
 macro (0 to 31, macro 2\ *b* + *k* is half *k* of bank *b*, banks 0 to 7 of
 buffer 0 then 8 to 15 of buffer 1), address and read word, and every failing
-read counts. When it ends, MBIST_DONE is set, MBIST_FAIL shows whether any read
-failed, and both tile buffers are marked empty, so their old contents are
+read counts. A start clears MBIST_DONE, and the end of the test sets it. When
+the test ends, MBIST_FAIL shows whether any read failed, and both tile buffers are marked empty, so their old contents are
 never sent.
 
 Test ports
