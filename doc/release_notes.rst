@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 changes documents only: the interface specification states the
+reset timing, the self-test's end and three register fields as the design
+behaves, and states a fault of the bridge that a slow core clock shows after a
+core reset. The RTL, the testbench, the constraints, the layout scripts and
+both levels' limits are those of release 1.4 (commit 21ae59f), so the figures
+are release 1.4's. The release run (record 030) rebuilds and signs off both
+levels from a clean clone of the release commit.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Record
+   * - A fabric reset takes effect at the latest at the second ``fabric_clk``
+       edge after ``fabric_rst_n`` falls (it said within one cycle).
+     - Interface specification, Clocks and resets
+     - 029
+   * - No fill-buffer clear follows the self-test, which leaves every word 0,
+       so a head with no quad waiting is idle from the cycle after MBIST_BUSY
+       clears (it said the head clears after the self-test).
+     - Interface specification, Memory self-test
+     - 029
+   * - Outcomes that were open: when ``quad_ready`` first rises after a core
+       reset; how an access waiting at a core reset, or starting as the reset
+       ends, completes; transfers from a fabric reset's assertion until the
+       slave leaves reset; that the self-test loses no quad a head has taken;
+       that a start clears MBIST_DONE; when READ_TILE clears; that the window
+       origins are unsigned.
+     - Interface specification, Clocks and resets, Memory self-test, Register
+       map
+     - 029
+   * - With ``core_clk`` slower than 480 MHz the bridge's core half can stay
+       in reset after a core reset; the specification states the limit and
+       what a system does about it.
+     - Interface specification, Clocks and resets; integration notes, Clocks
+     - 029
+
+What integration sees
+~~~~~~~~~~~~~~~~~~~~~
+
+* Nothing at the pins or in the views changes from release 1.4.
+* With ``core_clk`` slower than 480 MHz (period above 2.08 ns), release
+  ``fabric_rst_n`` only after the core reset has ended, or assert a fabric
+  reset once it has ended; otherwise every AHB-Lite access after the core
+  reset can wait without end. At 1.35 GHz nothing changes.
+
+Open items
+~~~~~~~~~~
+
+* The bridge's core half can stay in reset after a core reset with
+  ``core_clk`` slower than 480 MHz: it drops its acknowledgement on seeing the
+  fabric half let go while its own reset is still held. The bench's
+  ``core_reset`` test hangs at core periods of 2.2 to 5 ns (not at 2.3 ns,
+  by phase) and passes at 2.1 ns and faster; release 1.3's bridge passes it at
+  5 ns (record 029). The design was not changed in this release, and no bench
+  test of the suite runs a core reset with a slow core clock.
+* The open items of release 1.4 below stand unchanged.
+
 Release 1.4
 -----------
 

@@ -381,3 +381,15 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 28,695 and 282,384 (die)
      - 028
+   * - Interface statements checked against the release 1.4 RTL; bench
+       ``core_reset`` at core periods of 0.74 to 5 ns hangs after a core reset
+       from 2.2 ns
+     - top (RTL)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 029

@@ -1,28 +1,21 @@
 # Miyakodori-PG
 
-**Release 1.4: signed off under the release bars.** The release run (record
-028), one `make release` from a clean clone of commit 21ae59f with an empty
-`build/`, gives SIGNOFF PASS for the head (29 checks) and the top (30 checks)
-with every recorded figure repeated, and CI from another clean clone of that
-commit passed with the same hand-off checksums. Release 1.4 mends two design faults and one check. A head now reads
-idle only while no part of a tile is in it, so MBIST_START is refused from a
-tile's first quad until its frame's last word has left; before, a start taken
-in the two cycles between the end of drawing and the buffer's full mark ran the
-self-test over the frame being read. The halves of the clock-domain bridge now
-hand each reset over, so a core reset pulse of any length resets both halves
-in step; before, a pulse shorter than a fabric cycle made the core half replay
-the last write and answer every later read with the previous answer. The
-SLVT share and the scan trace and shift now read each level's final routed
-layout and handed-off netlists. Both levels were laid out again from the
-mended RTL: `make signoff` gives SIGNOFF PASS for the head `pg_head` and the
-top `miyakodori_pg` in functional and shift mode, and the project's scan,
-four-state, SLVT, flat-timing, withdrawn-macro, pin-order and block-LEF checks
-pass; every figure below comes from that run unless its row names another
-record. Open, and listed in the release notes: the head's mutant draw leaves
-one survivor, a clock gate held open, equivalent by argument; the
-equivalence arguments for the surviving mutants are not proved; the top's
-hold repair aims past its margin; the block's model covers functional mode
-only; and the tile macros are the kit's abstracts and stay empty in the GDS.
+**Release 1.5: the interface specification states the design's behaviour;
+the design is release 1.4's.** Release 1.5 changes documents only. The
+interface specification now gives when each reset takes effect and ends at the
+ports, how an access at a reset completes, the self-test's end and three
+register fields as the design behaves. It also states a fault found while
+checking them (record 029): with `core_clk` slower than 480 MHz the bridge's
+core half can stay in reset after a core reset, so that every later AHB-Lite
+access waits, unless a fabric reset ends after the core reset; at the 1.35 GHz
+core clock the block is not affected. The RTL, bench, constraints and layout
+are those of release 1.4 (commit 21ae59f), signed off under the release bars
+(records 027 and 028); the release run of release 1.5 is record 030. Open,
+and listed in the release notes: the slow-clock fault above; the head's mutant
+draw leaves one survivor, a clock gate held open, equivalent by argument; the
+equivalence arguments for the surviving mutants are not proved; the top's hold
+repair aims past its margin; the block's model covers functional mode only;
+and the tile macros are the kit's abstracts and stay empty in the GDS.
 
 Miyakodori-PG is the pattern generator of a direct-imaging writer with eight
 optical heads. It takes fractured convex quadrilaterals from the host on one
