@@ -9,8 +9,11 @@ reset timing, the self-test's end and three register fields as the design
 behaves, and states a fault of the bridge that a slow core clock shows after a
 core reset. The RTL, the testbench, the constraints, the layout scripts and
 both levels' limits are those of release 1.4 (commit 21ae59f), so the figures
-are release 1.4's. The release run (record 030) rebuilds and signs off both
-levels from a clean clone of the release commit.
+are release 1.4's. The release run (record 030), one ``make release`` from a
+clean clone of commit d8310de with an empty ``build/``, gives SIGNOFF PASS at
+both levels under the release bars with every recorded figure repeated; CI
+from another clean clone of that commit passed with the same hand-off
+checksums.
 
 What changed
 ~~~~~~~~~~~~

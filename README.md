@@ -1,21 +1,24 @@
 # Miyakodori-PG
 
-**Release 1.5: the interface specification states the design's behaviour;
-the design is release 1.4's.** Release 1.5 changes documents only. The
-interface specification now gives when each reset takes effect and ends at the
-ports, how an access at a reset completes, the self-test's end and three
-register fields as the design behaves. It also states a fault found while
-checking them (record 029): with `core_clk` slower than 480 MHz the bridge's
-core half can stay in reset after a core reset, so that every later AHB-Lite
-access waits, unless a fabric reset ends after the core reset; at the 1.35 GHz
-core clock the block is not affected. The RTL, bench, constraints and layout
-are those of release 1.4 (commit 21ae59f), signed off under the release bars
-(records 027 and 028); the release run of release 1.5 is record 030. Open,
-and listed in the release notes: the slow-clock fault above; the head's mutant
-draw leaves one survivor, a clock gate held open, equivalent by argument; the
-equivalence arguments for the surviving mutants are not proved; the top's hold
-repair aims past its margin; the block's model covers functional mode only;
-and the tile macros are the kit's abstracts and stay empty in the GDS.
+**Release 1.5: signed off under the release bars.** The release run (record
+030), one `make release` from a clean clone of commit d8310de with an empty
+`build/`, gives SIGNOFF PASS for the head (29 checks) and the top (30 checks)
+with every recorded figure repeated, and CI from another clean clone of that
+commit passed with the same hand-off checksums. Release 1.5 changes documents
+only: the interface specification now gives when each reset takes effect and
+ends at the ports, how an access at a reset completes, the self-test's end and
+three register fields as the design behaves. It also states a fault found
+while checking them (record 029): with `core_clk` slower than 480 MHz the
+bridge's core half can stay in reset after a core reset, so that every later
+AHB-Lite access waits, unless a fabric reset ends after the core reset; at the
+1.35 GHz core clock the block is not affected. The RTL, bench, constraints and
+layout are those of release 1.4, and the figures below are its sign-off's
+(record 027). Open, and listed in the release notes: the slow-clock fault
+above; the head's mutant draw leaves one survivor, a clock gate held open,
+equivalent by argument; the equivalence arguments for the surviving mutants
+are not proved; the top's hold repair aims past its margin; the block's model
+covers functional mode only; and the tile macros are the kit's abstracts and
+stay empty in the GDS.
 
 Miyakodori-PG is the pattern generator of a direct-imaging writer with eight
 optical heads. It takes fractured convex quadrilaterals from the host on one
@@ -51,12 +54,12 @@ Each figure names the run that gave it (records in `runs/`).
 | Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.034 x 309.96 um (282,384 um²), 2.94:1 | 027 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
 | Static IR drop | 0.5% head, 2.5% top (2.25% aimed at) | head 0.43% (VSS) and 0.41% (VDD); top 1.82% (VSS) and 1.50% (VDD) from the bumps | 027 |
-| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of the release commit 21ae59f passed in 33 minutes, beside the release run | 028 |
+| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of the release commit d8310de passed in 72 minutes, beside the release run | 030 |
 | Mutants, sign-off's draw | 85% of all, 70% of control | head 96.7% (control 100%), 29 of 30, top 100% (100%); extra draws on release 1.2's RTL: head `--seed 2` 93.3% (80%), `--seed 3` 90% (100%), top `--seed 2` 90% (90%) | 027, 022 |
 | Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 027 |
 | Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 380 port checks within 2 ps, the rest named with their cause | 019, 027 |
-| GDS and views rebuilt | the manifest's checksums | every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included | 028 |
-| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), under the release bars | 028 |
+| GDS and views rebuilt | the manifest's checksums | every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included | 030 |
+| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), under the release bars | 030 |
 
 Power estimates rest on the derived macro Liberty: the head's sign-off (record 027) gives 37.29 mW, of which 24.06 mW are the 32 macros at full access, and the top's gives 307.11 mW with the eight heads (308.66 mW in release 1.3). The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 027: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
 
@@ -123,8 +126,8 @@ the hold and setup repair of each level's layout.
 ## Hand-off
 
 To build the hand-off views, run `make release` from a clean checkout, which
-runs `make signoff` under the release bars and then `make handoff` (69 min in
-release run 1.4, record 028, beside a CI run, most of it the two levels' sign-off runs). `make handoff`
+runs `make signoff` under the release bars and then `make handoff` (154 min in
+release run 1.5, record 030, beside a CI run, most of it the two levels' sign-off runs; 69 min in release run 1.4, record 028). `make handoff`
 alone builds both levels' layouts first if they are missing, without signing
 them off. It writes these files into `build/handoff/`, and `MANIFEST` there
 lists each one with the step that generated it, the commit and its SHA-256.
