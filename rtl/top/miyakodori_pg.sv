@@ -45,6 +45,7 @@ module miyakodori_pg
   logic fabric_sync_srst_n;
   logic fabric_srst_n;
   logic hub_srst_n;
+  logic hub_reset_due;
   logic [HEADS-1:0] head_srst_n;
 
   pg_reset_sync u_core_reset_sync (
@@ -67,10 +68,11 @@ module miyakodori_pg
   end
 
   pg_core_reset u_core_reset (
-    .core_clk    (core_clk),
-    .core_srst_n (core_srst_n),
-    .hub_srst_n  (hub_srst_n),
-    .head_srst_n (head_srst_n)
+    .core_clk      (core_clk),
+    .core_srst_n   (core_srst_n),
+    .hub_srst_n    (hub_srst_n),
+    .hub_reset_due (hub_reset_due),
+    .head_srst_n   (head_srst_n)
   );
 
   // AHB-Lite slave and bridge
@@ -150,6 +152,7 @@ module miyakodori_pg
   pg_bridge_core u_bridge_core (
     .core_clk       (core_clk),
     .hub_srst_n     (hub_srst_n),
+    .hub_reset_due  (hub_reset_due),
     .fabric_held    (fabric_held),
     .core_ack       (core_ack),
     .request_toggle (request_toggle),

@@ -3,6 +3,7 @@
 module pg_bridge_core (
   input  logic        core_clk,
   input  logic        hub_srst_n,
+  input  logic        hub_reset_due,
 
   // Reset handshake with the fabric half
   input  logic        fabric_held,
@@ -47,15 +48,17 @@ module pg_bridge_core (
     .sync_out (fabric_held_seen)
   );
 
-  assign hold_request = ~hub_srst_n | fabric_held_seen;
+  // Hold while a core reset is on its way to the hub or holds it, and while the fabric half is held
+  assign hold_request = hub_reset_due | fabric_held_seen;
 
   // Acknowledge the fabric half held, and leave reset only once it has let go
-  // A core reset clears the acknowledgement of an earlier hold, so that this half waits for
-  // the fabric half to show the new reset.
+  // The acknowledgement is set only while this half is held and is kept until it leaves reset, so
+  // the fabric half reads it as this half held. This half leaves only on an acknowledgement that it
+  // set in its current hold, which the fabric half's hold has overlapped.
   always_ff @(posedge core_clk) begin
     if (fabric_held_seen) begin
       core_ack <= 1'b1;
-    end else if (!core_held || !hub_srst_n) begin
+    end else if (!hold_request) begin
       core_ack <= 1'b0;
     end
   end

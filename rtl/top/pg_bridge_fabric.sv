@@ -58,15 +58,16 @@ module pg_bridge_fabric (
 
   // Hold this half until the core half has seen it held
   // The core half acknowledges only while it is held itself, so neither half leaves reset with
-  // the other's toggles from before the reset.
+  // the other's toggles from before the reset. The acknowledgement's synchronizer is cleared as a
+  // hold begins, so that only an acknowledgement sampled in this hold lets the half go.
+  assign hold_request = ~fabric_srst_n | ~core_seen_n;
+
   pg_sync #(.WIDTH(1)) u_ack_sync (
     .clk      (fabric_clk),
-    .srst_n   (fabric_srst_n),
+    .srst_n   (~(hold_request & ~fabric_held)),
     .async_in (core_ack),
     .sync_out (ack_seen)
   );
-
-  assign hold_request = ~fabric_srst_n | ~core_seen_n;
 
   always_ff @(posedge fabric_clk) begin
     if (hold_request) begin

@@ -6,6 +6,7 @@ module pg_core_reset
   input  logic             core_clk,
   input  logic             core_srst_n,
   output logic             hub_srst_n,
+  output logic             hub_reset_due,
   output logic [HEADS-1:0] head_srst_n
 );
 
@@ -48,6 +49,9 @@ module pg_core_reset
   end
 
   assign hub_srst_n = hub_delay[HUB_STAGES-1];
+
+  // High from the first edge that takes a core reset into the trunk until the hub leaves it, without a break
+  assign hub_reset_due = ~(&trunk & &hub_delay);
 
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
