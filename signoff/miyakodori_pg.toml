@@ -70,7 +70,8 @@ reason = "the request and answer toggles each pass a two-stage synchronizer of t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge_fabric.fabric_held", "u_bridge_core.core_ack"]
-reason = "each half of the bridge shows the other through a two-stage synchronizer that it is held in reset; the fabric half stays held until it samples the core half's acknowledgement after its hold began, and the core half sets the acknowledgement only while held and keeps it until it leaves reset, so both halves see a reset of either domain however short, their holds overlap, and the core half leaves reset only after the fabric half"
+gated_by = ["u_bridge_fabric.fabric_held"]
+reason = "each half of the bridge shows the other through a two-stage synchronizer that it is held in reset; the fabric half clears its synchronizer of the acknowledgement as each hold begins and stays held until the acknowledgement comes through it, and the core half sets the acknowledgement only while held and keeps it until it leaves reset, so both halves see a reset of either domain however short, their holds overlap, and the core half leaves reset only after the fabric half"
 
 [[crossing]]
 scheme = "qualified"
