@@ -47,7 +47,7 @@
       "+test=mbist",
       "+test=mbist_fault +fault_bank=4",
       "+test=mbist_fault +stuck=0",
-      "+test=core_reset+reset_skid",
+      "+test=core_reset+reset_skid+reset_orders",
       "+test=fabric_reset+slave_reset_end+north_edges+row_stripes",
       "+test=backpressure+ready_patterns",
       "+test=pending_write+cut_writes+late_answer+short_core_reset",

@@ -2827,6 +2827,404 @@ module miyakodori_pg_tb;
     wait_core_reset_at_port();
   endtask
 
+  // Reset orders at every core clock
+
+  localparam logic [31:0] ID_VALUE = 32'h4D50_0108;
+  localparam int ORDER_PERIODS = 7;
+  localparam int ORDER_KINDS = 6;
+  localparam int POWER_ON_KINDS = 4;
+  localparam real ORDER_HOLD_NS = 20.0;
+  localparam int HANG_CYCLES = 800;
+  localparam int SERVICE_CYCLES = 800;
+  localparam string ORDER_LABELS [ORDER_KINDS] = '{"power-on, fabric_rst_n first", "power-on, both at once",
+                                                   "power-on, fabric_rst_n soon after", "power-on, fabric_rst_n well after",
+                                                   "core reset of 60 ps", "core reset of 12 or 30 cycles"};
+  localparam int HUNG = 0;
+  localparam int NO_SERVICE = 1;
+  localparam int WRONG_ANSWER = 2;
+  localparam string FAILURE_LABELS [3] = '{"hung", "kept answering ERROR", "gave a wrong answer or a late ERROR"};
+  bit order_port_due;
+  int late_errors;
+
+  function automatic real order_period(int index);
+    case (index)
+      0: return 0.7407;
+      1: return 2.1;
+      2: return 2.42;
+      3: return 3.0;
+      4: return 3.7;
+      5: return 4.81;
+      default: return 5.0;
+    endcase
+  endfunction
+
+  // Release of fabric_rst_n after core_rst_n in ns, for the power-on kinds, spread over each range by step
+  function automatic real order_spacing(int kind, int step, int phases);
+    real fraction;
+    fraction = phases > 1 ? real'(step) / (phases - 1) : 0.0;
+    case (kind)
+      0: return -(2.0 + 16.0 * fraction);
+      1: return 0.0;
+      2: return 1.0 + 23.0 * fraction;
+      default: return 50.0 + 24.0 * fraction;
+    endcase
+  endfunction
+
+  // Length of the core reset in ns, for the other kinds
+  function automatic real order_width(int kind, int step, real period);
+    if (kind == POWER_ON_KINDS) return 0.06;
+    return (step % 2 == 0 ? 12.0 : 30.0) * period;
+  endfunction
+
+  // Moves core_clk to a new period and phase, and returns at a fabric_clk edge
+  //
+  // One low half of core_clk is stretched, by up to a period, so that its rising edges fall
+  // phase ns after the returned edge. The two rising edges before that edge are already at the new
+  // period, so clear_of_edges() predicts the core edges correctly from then on.
+  task automatic set_core_phase(real period, real phase, output realtime anchor);
+    realtime fabric_edge;
+    realtime fall_at;
+    realtime rise_at;
+    @(posedge fabric_clk);
+    fabric_edge = $realtime;
+    @(posedge core_clk);
+    #0.01;
+    fall_at = core_rise_time + core_period / 2.0;
+    anchor = fabric_edge + 2.5 * $ceil((fall_at + 3.0 * period + 2.5 - fabric_edge) / 2.5);
+    rise_at = anchor + phase - 2.0 * period;
+    rise_at -= period * $floor((rise_at - fall_at - period / 2.0) / period);
+    core_period = 2.0 * (rise_at - fall_at);
+    @(negedge core_clk);
+    #0.01;
+    core_period = period;
+    while ($realtime < anchor - 0.1) @(posedge fabric_clk);
+  endtask
+
+  // Time in ns from the last rising edge of a clock to a given time
+  function automatic real edge_distance_after(realtime at, realtime last_rise, realtime rise_before);
+    real period;
+    real phase;
+    period = last_rise - rise_before;
+    phase = at - last_rise;
+    return phase - period * $floor(phase / period);
+  endfunction
+
+  // Read or write that gives up after limit fabric cycles
+  //
+  // A transfer that gets no answer leaves the bus process in its data phase until a fabric reset
+  // ends it, so wait for request_valid to fall before the next transfer.
+  task automatic bounded_transfer(bit write, logic [15:0] address, logic [31:0] write_data, int limit,
+                                  output logic [31:0] read_data, output bit error, output bit answered);
+    logic [31:0] data;
+    bit got_error;
+    bit done;
+    data = 32'h0;
+    got_error = 1'b0;
+    done = 1'b0;
+    @(posedge fabric_clk);
+    fork
+      begin
+        ahb_transfer(write, address, write_data, 3'd2, data, got_error);
+        done = 1'b1;
+      end
+      repeat (limit) @(posedge fabric_clk);
+    join_any
+    disable fork;
+    read_data = data;
+    error = got_error;
+    answered = done;
+  endtask
+
+  // Both resets low together, then released spacing ns apart, fabric_rst_n later for a positive spacing
+  task automatic order_resets(realtime anchor, real offset, real spacing, output string timing);
+    realtime assert_at;
+    realtime core_at;
+    realtime fabric_at;
+    string side;
+    assert_at = anchor + 0.9;
+    while (!clear_of_edges(assert_at)) assert_at += 0.02;
+    core_at = anchor + ORDER_HOLD_NS + offset;
+    while (!clear_of_edges(core_at)) core_at += 0.02;
+    fabric_at = core_at + spacing;
+    while (!clear_of_edges(fabric_at)) fabric_at += 0.02;
+    side = "after";
+    if (fabric_at < core_at) side = "before";
+    timing = $sformatf("core_rst_n released %0.3f ns after a core edge and %0.3f ns after a fabric edge, fabric_rst_n %0.3f ns %s it",
+                       edge_distance_after(core_at, core_rise_time, core_rise_before),
+                       edge_distance_after(core_at, fabric_rise_time, fabric_rise_before),
+                       fabric_at < core_at ? core_at - fabric_at : fabric_at - core_at, side);
+
+    #(assert_at - $realtime);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_assert_cycle = core_cycle;
+    core_release_cycle = 64'h7FFF_FFFF;
+    fabric_release_cycle = 64'h7FFF_FFFF;
+    reset_state();
+
+    // Release both in one step when they coincide
+    if (fabric_at < core_at) begin
+      #(fabric_at - $realtime);
+      fabric_rst_n = 1'b1;
+      fabric_release_cycle = fabric_cycle;
+    end
+    #(core_at - $realtime);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    if (fabric_at == core_at) begin
+      fabric_rst_n = 1'b1;
+      fabric_release_cycle = fabric_cycle;
+    end else if (fabric_at > core_at) begin
+      #(fabric_at - $realtime);
+      fabric_rst_n = 1'b1;
+      fabric_release_cycle = fabric_cycle;
+    end
+  endtask
+
+  // Brings the port back with both resets, core_rst_n released first and fabric_rst_n 120 ns after the core reset has ended
+  //
+  // Release 1.5's bridge also leaves the reset in this order at every core clock, so a hung port
+  // serves again and the next case starts with both halves in step.
+  task automatic recover_port();
+    logic [31:0] data;
+    bit error;
+    bit answered;
+    realtime assert_at;
+    longint start;
+    @(posedge fabric_clk);
+    assert_at = $realtime + 0.9;
+    while (!clear_of_edges(assert_at)) assert_at += 0.02;
+    #(assert_at - $realtime);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_assert_cycle = core_cycle;
+    core_release_cycle = 64'h7FFF_FFFF;
+    fabric_release_cycle = 64'h7FFF_FFFF;
+    reset_state();
+    repeat (12) @(posedge core_clk);
+    release_core_reset();
+    while (core_cycle < core_reset_end()) @(posedge core_clk);
+    #120;
+    release_fabric_reset();
+    wait_fabric_reset_at_port();
+    wait (!request_valid);
+
+    // Poll ID, allowing ERROR while the bridge is still leaving the reset
+    start = fabric_cycle;
+    do begin
+      bounded_transfer(1'b0, REG_ID, 32'h0, HANG_CYCLES, data, error, answered);
+    end while (answered && error && fabric_cycle - start < SERVICE_CYCLES);
+    if (!answered || error || data !== ID_VALUE) begin
+      fail($sformatf("the port did not come back from the recovery reset at %0.4f ns: answered %0d, error %0d, ID 0x%08h",
+                     core_period, answered, error, data));
+      $display("BENCH FAIL: %0d errors", results.errors);
+      $finish;
+    end
+  endtask
+
+  // Appends a finding to a case's list and keeps the kind of the first
+  function automatic void note_failure(inout string problems, inout int failure, input int kind, input string message);
+    if (problems.len() == 0) failure = kind;
+    note_problem(problems, message);
+  endfunction
+
+  // Read or write with its expected answer; alive falls once the port hangs
+  task automatic order_access(bit write, logic [15:0] address, logic [31:0] value, string what,
+                              inout string problems, inout int failure, output bit alive);
+    logic [31:0] data;
+    bit error;
+    bit answered;
+    bounded_transfer(write, address, value, HANG_CYCLES, data, error, answered);
+    alive = answered;
+    if (!answered) note_failure(problems, failure, HUNG, $sformatf("%s unanswered for %0d fabric cycles with ahb_hreadyout low", what, HANG_CYCLES));
+    else if (error) note_failure(problems, failure, WRONG_ANSWER, $sformatf("%s got ERROR", what));
+    else if (write) model.note_write(address, value);
+    else if (data !== value) note_failure(problems, failure, WRONG_ANSWER, $sformatf("%s read 0x%08h, expected 0x%08h", what, data, value));
+  endtask
+
+  // One case: accesses, the resets, ID polls until the port serves, then accesses that must each get their own answer
+  task automatic reset_order_case(int kind, int step, real period, real phase, real offset, real spacing, int head,
+                                  output string problems, output string timing, output int failure, output real served_ns);
+    logic [31:0] data;
+    logic [31:0] origin;
+    bit error;
+    bit answered;
+    bit alive;
+    bit due;
+    bit hung;
+    realtime anchor;
+    realtime released_at;
+    real fabric_phase;
+    real core_phase;
+    longint start;
+    int polls;
+    problems = "";
+    timing = "";
+    failure = -1;
+    served_ns = -1.0;
+
+    // Write a head register that the reset must clear, and read ID in every other case
+    order_access(1'b1, head_register(head, WINDOW_X), 32'(random_range(1, 20'hFFFFF)), "WINDOW_X write before the reset",
+                 problems, failure, alive);
+    if (alive && step % 2 == 1) order_access(1'b0, REG_ID, ID_VALUE, "ID read before the reset", problems, failure, alive);
+    if (!alive || problems.len() > 0) return;
+
+    // Reset in the order of the kind
+    set_core_phase(period, phase, anchor);
+    if (kind < POWER_ON_KINDS) begin
+      order_resets(anchor, offset, spacing, timing);
+      released_at = $realtime;
+      while (fabric_cycle < fabric_release_cycle + FABRIC_SLAVE_END) @(posedge fabric_clk);
+    end else begin
+      short_core_pulse(offset, order_width(kind, step, period), fabric_phase, core_phase);
+      released_at = $realtime;
+      timing = $sformatf("core_rst_n low for %0.3f ns from %0.3f ns after a fabric edge and %0.3f ns after a core edge",
+                         order_width(kind, step, period), fabric_phase, core_phase);
+    end
+
+    // Poll ID until it is served; ERROR is allowed until the port must serve again
+    order_port_due = 1'b0;
+    hung = 1'b0;
+    fork
+      begin
+        if (kind < POWER_ON_KINDS) begin
+          fork
+            wait_core_reset_at_port();
+            wait_fabric_reset_at_port();
+          join
+        end else begin
+          wait_core_reset_at_port();
+        end
+        order_port_due = 1'b1;
+      end
+      begin
+        start = fabric_cycle;
+        polls = 0;
+        forever begin
+          due = order_port_due;
+          bounded_transfer(1'b0, REG_ID, 32'h0, HANG_CYCLES, data, error, answered);
+          polls++;
+          if (!answered) begin
+            note_failure(problems, failure, HUNG, $sformatf("ID read %0d unanswered for %0d fabric cycles with ahb_hreadyout low", polls, HANG_CYCLES));
+            hung = 1'b1;
+            break;
+          end
+          if (!error) begin
+            served_ns = $realtime - released_at;
+            if (data !== ID_VALUE) note_failure(problems, failure, WRONG_ANSWER, $sformatf("ID read %0d gave 0x%08h", polls, data));
+            break;
+          end
+
+          // The counts in fabric cycles are specified at 1.35 GHz and only noted at slower core clocks
+          if (due && period < 1.0) note_failure(problems, failure, WRONG_ANSWER, $sformatf("ID read %0d got ERROR after the port must serve again", polls));
+          else if (due) late_errors++;
+          if (fabric_cycle - start > SERVICE_CYCLES) begin
+            note_failure(problems, failure, NO_SERVICE, $sformatf("ID read got ERROR for %0d fabric cycles", fabric_cycle - start));
+            break;
+          end
+        end
+      end
+    join
+    if (hung || failure == NO_SERVICE) return;
+
+    // Write a head register, read it back, and check that the write before the reset is gone
+    origin = 32'(random_range(1, 20'hFFFFF));
+    order_access(1'b1, head_register(head, ORIGIN_X), origin, $sformatf("head %0d ORIGIN_X write", head), problems, failure, alive);
+    if (alive) order_access(1'b0, head_register(head, ORIGIN_X), origin, $sformatf("head %0d ORIGIN_X read back", head), problems, failure, alive);
+    if (alive) order_access(1'b0, head_register(head, WINDOW_X), 32'h0, $sformatf("head %0d WINDOW_X after the reset", head), problems, failure, alive);
+  endtask
+
+  // Reset orders and core resets alone at core clocks from 0.74 to 5 ns
+  //
+  // At each core period the power-on reset releases fabric_rst_n 2 to 18 ns before core_rst_n,
+  // with it, 1 to 24 ns after it and 50 to 74 ns after it, and core resets alone last 60 ps or
+  // 12 or 30 core cycles. Each kind is tried at three phases of core_clk against fabric_clk
+  // (+order_phases=N for more), staggered between kinds, so every period sees 18 phases, and the
+  // releases move against the fabric_clk edges from case to case. A case that hangs or fails is
+  // reported, and a reset in an order that release 1.5's bridge also survives brings the port
+  // back for the next case.
+  task automatic test_reset_orders();
+    int phases;
+    int cases;
+    int case_index;
+    int failed_cases;
+    int failure;
+    int failed_by_kind [ORDER_KINDS];
+    int failed_by_failure [3];
+    real period;
+    real phase;
+    real offset;
+    real served_ns;
+    real slowest;
+    real fastest;
+    string problems;
+    string timing;
+    string outcome;
+    string summary;
+    if (!$value$plusargs("order_phases=%d", phases)) phases = 3;
+    cases = ORDER_PERIODS * ORDER_KINDS * phases;
+    $display("Reset orders: %0d cases at %0d core periods, %0d kinds and %0d phases a kind", cases, ORDER_PERIODS, ORDER_KINDS, phases);
+    watchdog_us += 4.0 * cases;
+    sweep_failures = 0;
+    late_errors = 0;
+    failed_cases = 0;
+    foreach (failed_by_kind[kind]) failed_by_kind[kind] = 0;
+    foreach (failed_by_failure[index]) failed_by_failure[index] = 0;
+    case_index = 0;
+
+    // Sweep the periods, kinds and phases
+    for (int p = 0; p < ORDER_PERIODS; p++) begin
+      period = order_period(p);
+      for (int kind = 0; kind < ORDER_KINDS; kind++) begin
+        outcome = "";
+        slowest = 0.0;
+        fastest = 1.0e9;
+        for (int step = 0; step < phases; step++) begin
+          phase = period * (step * ORDER_KINDS + kind + 0.5) / (phases * ORDER_KINDS);
+          offset = 2.5 * ((3 * step + kind + p) % 8 + 0.5) / 8.0;
+          case_index++;
+          reset_order_case(kind, step, period, phase, offset, order_spacing(kind, step, phases), case_index % HEADS,
+                           problems, timing, failure, served_ns);
+          if (served_ns >= 0.0) begin
+            if (served_ns > slowest) slowest = served_ns;
+            if (served_ns < fastest) fastest = served_ns;
+          end
+          outcome = {outcome, problems.len() == 0 ? " pass" : " FAIL"};
+          if (problems.len() > 0) begin
+            failed_cases++;
+            failed_by_kind[kind]++;
+            failed_by_failure[failure]++;
+            sweep_fail($sformatf("case %0d, %s, core_clk at %0.4f ns and phase %0.3f ns, %s: %s",
+                                 case_index, ORDER_LABELS[kind], period, phase, timing, problems));
+            recover_port();
+          end
+        end
+        if (slowest > 0.0) $display("  %0.4f ns, %s:%s; ID served %0.1f to %0.1f ns after the last release", period, ORDER_LABELS[kind], outcome, fastest, slowest);
+        else $display("  %0.4f ns, %s:%s", period, ORDER_LABELS[kind], outcome);
+      end
+    end
+
+    // Report the failures by kind
+    summary = "";
+    foreach (failed_by_kind[kind]) begin
+      if (kind > 0) summary = {summary, ", "};
+      summary = {summary, $sformatf("%0d %s", failed_by_kind[kind], ORDER_LABELS[kind])};
+    end
+    $display("  %0d ID reads at the slower core clocks got ERROR after the port must serve again by the counts for 1.35 GHz", late_errors);
+    $display("Reset orders: %0d of %0d cases failed: %0d %s, %0d %s, %0d %s; by kind: %s", failed_cases, cases,
+             failed_by_failure[HUNG], FAILURE_LABELS[HUNG], failed_by_failure[NO_SERVICE], FAILURE_LABELS[NO_SERVICE],
+             failed_by_failure[WRONG_ANSWER], FAILURE_LABELS[WRONG_ANSWER], summary);
+    sweep_close();
+
+    // Restore the core clock and put both halves in step for whatever follows
+    @(posedge core_clk);
+    core_period = 0.7407;
+    repeat (4) @(posedge core_clk);
+    core_reset_pulse(12);
+    wait_core_reset_at_port();
+    read_check(REG_ID, ID_VALUE);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2852,6 +3250,7 @@ module miyakodori_pg_tb;
       "mbist_window": test_mbist_window();
       "mbist_partial": test_mbist_partial();
       "short_core_reset": test_short_core_reset();
+      "reset_orders": test_reset_orders();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
