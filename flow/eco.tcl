@@ -36,14 +36,19 @@ report_slack before
 remove_fillers
 
 # Balance the clock spine on the extracted wires, routing each step
-# Each step moves one delay cell at the spine's root and routes the nets that it touched.
+# Each step moves one delay cell at the spine's root and routes the nets that it touched. The
+# offset is read on the open extraction that sign-off shares, because the layout's own extraction
+# read it 5.6 ps smaller at SS and kept a layout whose heads trailed the top's registers by more
+# than half a delay cell. The repair below keeps the layout's own extraction.
 set shift_mode [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}]
 if {[info exists eco_spine_rounds] && !$shift_mode} {
+  source [file join [file dirname [info script]] open_rc.tcl]
   set slow_corner [lindex $corners 0]
   for {set round 0} {$round < $eco_spine_rounds} {incr round} {
+    read_open_extraction $::env(OUT)/reports/$::env(STAGE)_spine_$round
     lassign [register_means $slow_corner] top_mean head_mean
     set offset [expr {$head_mean - $top_mean}]
-    puts [format "eco: %s top registers at %.1f ps, head registers at %.1f ps" $slow_corner $top_mean $head_mean]
+    puts [format "eco: %s top registers at %.1f ps, head registers at %.1f ps on the open extraction" $slow_corner $top_mean $head_mean]
     if {abs($offset) < $spine_delay_step / 2.0} {
       break
     }
@@ -57,8 +62,8 @@ if {[info exists eco_spine_rounds] && !$shift_mode} {
     }
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-    read_extraction
   }
+  read_extraction
   report_slack balanced
 }
 

@@ -70,7 +70,7 @@ HEAD_STAGES := 1_floorplan:flow/head_floorplan.tcl 2_grid:flow/grid.tcl 3_scan:f
 TOP_STAGES := 1_floorplan:flow/top_floorplan.tcl,flow/pin_order.tcl 2_grid:flow/top_grid.tcl 3_scan:flow/scan_swap.tcl \
     4_global_place:flow/global_place.tcl 5_place:flow/place.tcl \
     6_clock_tree:flow/top_clock_tree.tcl,flow/spine.tcl,$(ESTIMATE_HOOK) 7_global_route:flow/global_route.tcl,$(ESTIMATE_HOOK),$(HOLD_REPAIR_HOOK) \
-    8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,$(ROUTED_REPAIR_HOOK),$(HOLD_REPAIR_HOOK) \
+    8_detail_route:flow/detail_route.tcl 9_eco:flow/eco.tcl,flow/spine.tcl,flow/open_rc.tcl,flow/open_extraction.tcl,$(ROUTED_REPAIR_HOOK),$(HOLD_REPAIR_HOOK) \
     11_hold_eco:flow/hold_eco.tcl,flow/open_rc.tcl,flow/open_extraction.tcl,$(HOLD_REPAIR_HOOK) floorplan_check:scripts/check_floorplan.tcl
 $(foreach stage,$(HEAD_STAGES),$(eval $(call stage_stamp,pg_head,$(HEAD_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_stamp,miyakodori_pg,$(TOP_LAYOUT),$(word 1,$(subst :, ,$(stage))),$(subst $(comma), ,$(word 2,$(subst :, ,$(stage)))))))
