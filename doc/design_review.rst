@@ -32,6 +32,8 @@ First review
      - Bench run ``test=pending_write``: each reset alone during a pending write,
        then the retry, with exactly one effect. ``test=short_core_reset``: core
        reset pulses of 60 ps to 2 ns across the fabric period.
+       ``test=reset_orders``: power-on resets in every order and core resets
+       alone, at core clocks from 5 ns to 1.35 GHz.
    * - R2
      - A quad inside mesh cell 0 with its east vertices on x = 0x20000 takes
        fraction 0 from the wrong cell, leaving gaps along every internal mesh line.

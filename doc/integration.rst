@@ -126,28 +126,27 @@ Clocks
 on the west edge and are asynchronous to each other. Both must run in
 functional use. In scan shift both run at 100 MHz. A slower ``core_clk`` is
 allowed down to 200 MHz (5 ns) beside ``fabric_clk`` at 400 MHz, as the
-interface specification says (Clocks and resets). Below 480 MHz (above
-2.08 ns) the bridge's core half can stay in reset after a core reset unless a
-fabric reset ends after it, so a system that runs ``core_clk`` that slow
-releases ``fabric_rst_n`` after the core reset or asserts a fabric reset once
-the core reset has ended (same section).
+interface specification says (Clocks and resets), and the resets may then be
+asserted and released in any order, as at 1.35 GHz.
 
 The core clock runs on a spine of repeaters along the north strip to a root
 beside the hub. From there, halves of equal wire length and buffer count reach
 the clock pins of the eight heads, and a tap feeds the tree of the block's own
 registers. Below that tap the block's 94 clock gates hang on one branch of
 their own, so that consecutive pipeline stages share most of their clock path
-(record 024). Delay cells at the root put the block's registers level with the
-heads' registers. The routed block puts the heads' registers 6.7 and 4.7 ps
-ahead of its own at SS and TT, and 1.4 ps behind them at FF (record 027).
+(record 024). Delay cells of 27 ps at the root bring the block's registers to
+within half a cell of the heads' registers at SS, as the open extraction that
+sign-off shares reads them. The routed block puts the heads' registers 8.5 and
+1.4 ps ahead of its own at SS and TT, and 6.9 ps behind them at FF (record
+031).
 
 The south-edge port budgets count from the mean clock arrival at the block's
 south-edge port registers. Clock your datapath hub with that same arrival at
 every corner, or the 300 ps that the hub takes on its side of each port no
 longer holds. The arrivals below come from the routed block's extracted wires
-with one corner loaded at a time (record 027, measured by ``make
-cross-partition``). They differ from those of release 1.3 by 8.6 ps at SS
-and less at TT and FF. The block's final parasitics come from the open
+with one corner loaded at a time (record 031, measured by ``make
+cross-partition``). They are 0.7, 5.2 and 7.2 ps earlier than those of
+release 1.5 at SS, TT and FF. The block's final parasitics come from the open
 extraction that its last repair works on (record 024). The
 heads' registers drive and capture the ``frame_*``
 ports, so their arrival is taken at each head's clock pin plus the insertion
@@ -160,14 +159,14 @@ delay of the head's timing view, and the spread is that over the eight heads.
      - Mean arrival at the port registers (ps)
      - Spread over the heads (ps)
    * - SS
-     - 758.6
-     - 21.8
+     - 757.9
+     - 20.8
    * - TT
-     - 592.6
-     - 18.9
+     - 587.4
+     - 17.6
    * - FF
-     - 496.2
-     - 17.1
+     - 489.0
+     - 15.7
 
 Port budgets
 ------------
@@ -253,7 +252,7 @@ Every register is on a chain, except the nine flops of the three reset
 synchronizers, which have an asynchronous reset. ASAP7's scan flop has
 only an inverted output, so a chain may invert. The lengths below are those of
 the final routed netlists that are handed off, traced and shifted by ``make
-checks`` (release 1.4, record 027).
+checks`` (record 031).
 
 .. list-table::
    :header-rows: 1
@@ -340,12 +339,13 @@ drop is shared as 0.5% inside the head and 2.5% at the block's level.
      - 0.5%
      - 37.29 mW
    * - Block, fed at the bumps
-     - 1.82% (VSS), 1.50% (VDD)
+     - 2.35% (VSS), 1.50% (VDD)
      - 2.5%
-     - 307.11 mW with the eight heads
+     - 306.94 mW with the eight heads
 
-Both levels' figures come from their sign-off in record 027. The block's
-worst point leaves 0.68% of the block's share.
+Both levels' figures come from their sign-off in record 031. The block's
+worst point, at a buffer of the hub's clock tree, leaves 0.15% of the block's
+share, and is above the 2.25% that the floorplan aims at.
 
 Timing exceptions
 -----------------
@@ -471,9 +471,10 @@ Known limitations and open items
 * The tile macros are the kit's abstracts, empty in the GDS, with a derived
   power view. The heads' timing rests on the kit's typical view with a 10%
   derate.
-* The block carries 2,247 hold buffers (15,417 in release 1.2, record 024).
-  Its hold chains keep 13 to 42 ps of slack at FF on average by group against
-  a 6 ps margin (``make hold-trace`` on the layout of record 027), because the
+* The block carries 3,094 hold buffers (2,247 in release 1.5, and 15,417 in
+  release 1.2, record 024).
+  Its hold chains keep 14 to 39 ps of slack at FF on average by group against
+  a 6 ps margin (``make hold-trace`` on the layout of record 031), because the
   repair aims past the margin on the ends that miss it.
 * The block's last repair and its final parasitics use OpenROAD's extraction,
   which matched sign-off's, while its earlier stages use the layout tool's,
@@ -485,8 +486,9 @@ Known limitations and open items
 * The deck reads a sample of the windows: two draws on the final layouts
   (record 016) found no violation, and the rest of the die was not read.
 * The sign-off's mutant draws pass at both levels: the block's kills 30 of
-  30, and the head's 29 of 30, whose survivor holds one of the rasterizer's
-  clock gates open, which changes no register's value (record 027). The extra
+  30 (record 031), and the head's 29 of 30, whose survivor holds one of the
+  rasterizer's clock gates open, which changes no register's value (record
+  027). The extra
   draws, run on release 1.2's RTL, pass too: the head's with ``--seed 2`` and
   ``--seed 3`` and the block's with ``--seed 2``, which rose from 24 to 27 of
   30 with the bench cases of record 022. Every survivor is equivalent by

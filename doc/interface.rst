@@ -44,12 +44,7 @@ effect. The fabric reset has ended, as seen at the AHB-Lite port, at the latest
 ``fabric_clk`` cycles in this section hold with ``core_clk`` at 1.35 GHz. The
 block also runs with ``core_clk`` as slow as 200 MHz (period 5 ns) beside
 ``fabric_clk`` at 400 MHz: the counts that depend on the core clock then grow,
-and the rules below hold, with one exception: with ``core_clk`` slower than
-480 MHz (period above 2.08 ns) the core half of the bridge can stay in reset
-after a core reset, and every later AHB-Lite access then waits with
-``ahb_hreadyout`` low. At such a clock, release ``fabric_rst_n`` only after the
-core reset has ended, or assert a fabric reset once it has ended; the port then
-serves as after any fabric reset. You can reset one domain alone:
+and the rules below hold. You can reset one domain alone:
 
 * A core reset clears every core register, both mesh copies and every head. The
   tile buffers are marked empty, queued quads are discarded and frames in

@@ -1,6 +1,158 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 mends the reset handshake of the clock-domain bridge, so that the
+AHB-Lite port serves again after any reset of either domain, in any order and
+at any core clock from 200 MHz to 1.35 GHz, and lays out the top again from
+the mended RTL, with its clock spine balanced on the extraction that sign-off
+reads. The head's RTL and layout are those of release 1.5. The reset order
+that release 1.5 asked for at a slow core clock is no longer needed. Every
+figure below comes from ``make signoff`` on the new layout (record 031), which
+gives SIGNOFF PASS at both levels, with the project's checks and flat timing
+passing. The release run, one ``make release`` from a clean clone under the
+release bars, has not been made yet.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Record
+   * - The core half of the bridge holds without a break from the first edge
+       of a core reset in the reset trunk until the hub leaves reset, sets its
+       acknowledgement only while held and keeps it until it leaves reset.
+       The fabric half counts only an acknowledgement sampled during its own
+       hold. Release 1.5's bridge hung the port after a core reset, or after
+       a power-on reset with ``fabric_rst_n`` released first, with
+       ``core_clk`` slower than about 480 MHz.
+     - ``rtl/top/pg_bridge_core.sv``, ``rtl/top/pg_bridge_fabric.sv``,
+       ``rtl/top/pg_core_reset.sv``, ``rtl/top/miyakodori_pg.sv``,
+       ``signoff/miyakodori_pg.toml`` (crossings)
+     - 031
+   * - Bench test ``reset_orders``: power-on resets in every order and core
+       resets alone, from 60 ps, at core periods from 0.74 to 5 ns, 126 cases.
+       Release 1.5's bridge hangs in 45 of them.
+     - ``tb/``, ``design.json``
+     - 031
+   * - The limit on a slow core clock and the reset order that it required
+       are gone.
+     - Interface specification, Clocks and resets; integration notes, Clocks
+     - 031
+   * - The routed repair stage balances the top's clock spine on the open
+       extraction that sign-off shares. On the layout tool's own extraction it
+       had left the heads' registers 17.3 ps behind the top's at SS, and flat
+       timing missed setup by 11.0 ps on ``frame_ready``.
+     - ``flow/eco.tcl``, ``flow/flow.mk``
+     - 031
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.5
+     - Release 1.6
+   * - Sign-off
+     - SIGNOFF PASS at both levels
+     - under the release bars: head 29 checks, top 30 checks, both modes
+     - ``make signoff``: head 28 checks, top 29 checks (``--record``); the
+       release run is still to be made
+   * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
+     - 0 ps or more
+     - head +10.5 ps, top 0.0 ps (lockup latches), flat timing met
+     - head +10.5 ps, top 0.0 ps (lockup latches), flat timing met
+   * - Hold slack at FF, 8 ps uncertainty
+     - 0 ps or more
+     - head +6.1 ps, top +6.1 ps in both modes, flat +6.0 ps
+     - head +6.1 ps, top +5.3 ps in both modes, flat +5.3 ps
+   * - Cells by synthesis (sign-off's count)
+     - head 36,000 planned, top 48,059
+     - head 36,672 (36,640), top 47,975 (47,967)
+     - head 36,672 (36,640), top 48,050 (48,042)
+   * - Top's hold buffers
+     - fewer than 5,000
+     - 2,247
+     - 3,094
+   * - SLVT share of standard cells
+     - at most 28%
+     - head 10.86%, chip 9.74% on the final layouts
+     - head 10.86%, chip 9.92% on the final layouts
+   * - Static IR drop
+     - head 0.5%, top 2.5%
+     - head 0.43% (VSS) and 0.41% (VDD), top 1.82% (VSS) and 1.50% (VDD)
+     - head 0.43% (VSS) and 0.41% (VDD), top 2.35% (VSS) and 1.50% (VDD)
+   * - Power, bench workload, derived macro Liberty
+     -
+     - head 37.29 mW, top 307.11 mW
+     - head 37.29 mW, top 306.94 mW
+   * - Outline of the top
+     - at most 286,000 um²
+     - 911.034 x 309.96 um, 282,384 um²
+     - 911.034 x 309.96 um, 282,384 um²
+   * - Latency and throughput
+     - at most 8 cycles, at least 8.0 states a cycle
+     - 8, 8.000
+     - 8, 8.000
+   * - Hub clock arrival of the port budgets at SS, TT and FF
+     -
+     - 758.6, 592.6, 496.2 ps
+     - 757.9, 587.4, 489.0 ps
+   * - Mutants caught, sign-off's draw (control)
+     - 85% (70%)
+     - head 96.7% (100%), top 100% (100%)
+     - head 96.7% (100%), top 100% (100%)
+
+The new top layout differs from release 1.5's in its clock tree, which the
+changed netlist moved. The hold repair padded 777 ends from the pending to the
+active mesh copy, where release 1.5's layout needed 174, and the top's hold
+buffers rose from 2,247 to 3,094. The top's worst static drop on VSS rose from
+1.82% to 2.35%, at a buffer of the hub's clock tree, within the top's 2.5%
+share but above the 2.25% that the floorplan aims at. Where the drop
+concentrates was not traced further (record 031).
+
+What integration sees
+~~~~~~~~~~~~~~~~~~~~~
+
+* The AHB-Lite port serves again after any reset, in any order, at any
+  ``core_clk`` from 200 MHz to 1.35 GHz. Release 1.5's required reset order
+  at a slow core clock is gone. At 1.35 GHz every service time is as in
+  release 1.5.
+* The hub's clock arrival that the south-edge budgets count from is 757.9,
+  587.4 and 489.0 ps at SS, TT and FF, within 7.2 ps of release 1.5's
+  (integration notes, Clocks).
+* The outline, the pins and their order are unchanged; the block's LEF and
+  views are written again from the new layout.
+
+Open items
+~~~~~~~~~~
+
+* The release run under the release bars has not been made.
+* The head's mutant draw leaves one survivor, ``u_raster.g_gate[10]``'s clock
+  gate held open, which changes no register's value; the equivalence
+  arguments for the surviving mutants are not proved (records 020 and 022).
+* The top's hold chains keep 14 to 39 ps of slack at FF on average by group
+  against a 6 ps margin, because the repair aims past the margin (``make
+  hold-trace``, record 031).
+* The top's static drop on VSS, 2.35%, is above the 2.25% aimed at.
+* The sign-off bench runs take about 94 s together, over the 40 s that the
+  sign-off command asks for, which makes its gate simulation and mutant runs
+  slow.
+* The block's timing model covers functional mode only, carries no credit for
+  clock paths shared inside the block, and lumps each pin's wire into one
+  capacitance. The LEF carries no antenna data.
+* The tile macros are the kit's ``fakeram7_256x32`` abstracts, empty in the
+  GDS, with a typical view derated by 10% and a derived power view.
+* The other open items of release 1.4 stand unchanged.
+
 Release 1.5
 -----------
 

@@ -49,8 +49,9 @@ Top units
        request, with a toggle handshake and held data. Each half is held in reset
        by either domain's reset. The fabric half catches a core reset of any
        length in a synchronizer of its own, shows the core half that it is held,
-       and stays held until the core half acknowledges. The core half leaves
-       reset only once the fabric half has.
+       and stays held until it sees an acknowledgement sampled in this hold. The
+       core half acknowledges only while held, keeps the acknowledgement until it
+       leaves reset, and leaves only once the fabric half has.
    * - CSR hub
      - ``core_clk``
      - Core-domain register bus to the top's registers and to each head,
@@ -383,8 +384,8 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The top was planned at about 30,000 cells of its own logic. Synthesis at SS,
-with the heads as blocks, gives 48,059 (release 1.0, run record 016) and 47,975 in release 1.4 (record 027), so the
-plan is corrected to that figure. The sign-off size limit of the top, twice the
+with the heads as blocks, gives 48,059 (release 1.0, run record 016), 47,975 in release 1.4 (record 027) and 48,050 in release 1.6 (record 031), so the
+plan is corrected to the first. The sign-off size limit of the top, twice the
 planned 30,000 cells, still holds it. Almost all of the top is registers and
 the warp's multipliers, and the register counts below follow from the
 datapath's widths.

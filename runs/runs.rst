@@ -403,3 +403,25 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 28,695 and 282,384 (die)
      - 030
+   * - Release 1.6 first layout: bridge reset handshake mended, bench
+       ``reset_orders``; flat timing misses setup by 11.0 ps on
+       ``frame_ready``
+     - head, top
+     - GDS, SIGNOFF PASS (``--record``)
+     - +10.5 head, 0.0 top (sign-off), -11.0 flat
+     - 0
+     - +6.1 head, +5.8 top (sign-off)
+     - 0
+     - 0
+     - 28,695 and 282,384 (die)
+     - 031
+   * - Release 1.6 final layout: spine balanced on the open extraction
+     - top
+     - GDS, SIGNOFF PASS (``--record``)
+     - 0.0 top (sign-off), 0.0 flat
+     - 0
+     - +5.3 top (sign-off)
+     - 0
+     - 0
+     - 282,384 (die)
+     - 031

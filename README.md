@@ -1,24 +1,25 @@
 # Miyakodori-PG
 
-**Release 1.5: signed off under the release bars.** The release run (record
-030), one `make release` from a clean clone of commit d8310de with an empty
-`build/`, gives SIGNOFF PASS for the head (29 checks) and the top (30 checks)
-with every recorded figure repeated, and CI from another clean clone of that
-commit passed with the same hand-off checksums. Release 1.5 changes documents
-only: the interface specification now gives when each reset takes effect and
-ends at the ports, how an access at a reset completes, the self-test's end and
-three register fields as the design behaves. It also states a fault found
-while checking them (record 029): with `core_clk` slower than 480 MHz the
-bridge's core half can stay in reset after a core reset, so that every later
-AHB-Lite access waits, unless a fabric reset ends after the core reset; at the
-1.35 GHz core clock the block is not affected. The RTL, bench, constraints and
-layout are those of release 1.4, and the figures below are its sign-off's
-(record 027). Open, and listed in the release notes: the slow-clock fault
-above; the head's mutant draw leaves one survivor, a clock gate held open,
-equivalent by argument; the equivalence arguments for the surviving mutants
-are not proved; the top's hold repair aims past its margin; the block's model
-covers functional mode only; and the tile macros are the kit's abstracts and
-stay empty in the GDS.
+**Release 1.6: signed off at both levels by `make signoff`; its release run
+is still to be made.** Release 1.6 mends the reset handshake of the
+clock-domain bridge: the AHB-Lite port now serves again after any reset of
+either domain, in any order, at any `core_clk` from 200 MHz to 1.35 GHz, where
+release 1.5's bridge hung below about 480 MHz unless the fabric reset ended
+last (record 031). The bench test `reset_orders` covers power-on resets in
+every order and core resets alone at core periods from 0.74 to 5 ns, and fails
+on release 1.5's RTL. The top was laid out again from the mended RTL, with
+its clock spine now balanced on the extraction that sign-off reads; the head
+is unchanged. `make signoff` on the final layouts gives SIGNOFF PASS at both
+levels, and the project's checks and flat timing pass (record 031). The
+release run, one `make release` from a clean clone under the release bars,
+has not been made yet, so release 1.5 (commit d8310de) remains the last
+release signed off under the release bars. Open, and listed in the release
+notes: the release run; the head's mutant draw leaves one survivor, a clock
+gate held open, equivalent by argument, and the equivalence arguments are not
+proved; the top's hold repair aims past its margin, and its hold buffers rose
+from 2,247 to 3,094 with the new clock tree; the top's static drop on VSS rose
+to 2.35% of its 2.5% share; the block's model covers functional mode only; and
+the tile macros are the kit's abstracts and stay empty in the GDS.
 
 Miyakodori-PG is the pattern generator of a direct-imaging writer with eight
 optical heads. It takes fractured convex quadrilaterals from the host on one
@@ -37,31 +38,31 @@ Each figure names the run that gave it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| 256x64 macro withdrawn | an instance fails at setup | setup stops on `tests/cases/withdrawn_macro` | `make test-withdrawn-macro`, 027 |
+| 256x64 macro withdrawn | an instance fails at setup | setup stops on `tests/cases/withdrawn_macro` | `make test-withdrawn-macro`, 031 |
 | Tile buffers | 2 Mbit on shapes of at most 8 kbit, 2 x 4 interleave | 256 x `fakeram7_256x32` (8 kbit), 32 a head | RTL |
-| Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion and by LATENCY read in mid-frame | bench `test=workload`, `test=backpressure+ready_patterns`, 027 |
-| Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault`, 027 |
-| Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload`, 027 |
-| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +10.5 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 027 |
-| Hold at FF | 8 ps uncertainty | head +6.1 ps, top +6.1 ps in both modes (sign-off); flat +6.0 ps | 027 |
-| Top's hold buffers | fewer than 5,000 | 2,247 (15,417 in release 1.2) | 027, 024 |
+| Trajectory to packer | at most 8 cycles | 8 (`FIGURE mirror_latency`), held by an assertion and by LATENCY read in mid-frame | bench `test=workload`, `test=backpressure+ready_patterns`, 031 |
+| Self-test | every word of every macro, 0 miscompares | 256 macros at once, 0 miscompares; stuck bits found at the expected macro, address and count | bench `test=mbist`, `test=mbist_fault`, 031 |
+| Throughput | 8 to 16 lanes, at least 8.0 states a cycle, lane efficiency 0.98 | 8 lanes, 8.000 states a cycle, efficiency 1.00 | bench `test=workload`, 031 |
+| Core clock, setup at SS | 740.7 ps, 22.2 ps uncertainty, 5% OCV | head +10.5 ps, top 0.0 ps (lockup latches, every other path met) (sign-off); flat timing met in both modes | 031 |
+| Hold at FF | 8 ps uncertainty | head +6.1 ps, top +5.3 ps in both modes (sign-off); flat +5.3 ps | 031 |
+| Top's hold buffers | fewer than 5,000 | 3,094 (2,247 in release 1.5, 15,417 in release 1.2) | 031, 024 |
 | Fabric clock | 400 MHz, asynchronous | met in the top's sign-off timing; crossings bounded to one core period | 008 |
-| Cells | head 36,000 planned; top 48,059 as the design specification now plans it (30,000 before) | head 36,672, top 47,975 by synthesis against the head's view (36,640 and 47,967 by the sign-off's count); the top's routed cell area 10,109 um² (11,207 in release 1.2) | 027 |
-| SLVT | at most 28% of cells | head 10.86%, whole chip 9.74% of standard cells in the final routed layouts | 027 (`make check-slvt`) |
+| Cells | head 36,000 planned; top 48,059 as the design specification now plans it (30,000 before) | head 36,672, top 48,050 by synthesis against the head's view (36,640 and 48,042 by the sign-off's count); the top's routed cell area 10,164 um² (10,109 in release 1.5) | 031 |
+| SLVT | at most 28% of cells | head 10.86%, whole chip 9.92% of standard cells in the final routed layouts | 031 (`make check-slvt`) |
 | Partition utilization | 62% at the start | 61.96% | 002 |
 | Logic band density | at most 65% | 48.4% (densest 10 um bin 58.5%) | 002 |
 | Channels between heads | at most 12 um | 4.05 um | 003 |
-| Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.034 x 309.96 um (282,384 um²), 2.94:1 | 027 |
+| Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.034 x 309.96 um (282,384 um²), 2.94:1 | 031 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
-| Static IR drop | 0.5% head, 2.5% top (2.25% aimed at) | head 0.43% (VSS) and 0.41% (VDD); top 1.82% (VSS) and 1.50% (VDD) from the bumps | 027 |
+| Static IR drop | 0.5% head, 2.5% top (2.25% aimed at) | head 0.43% (VSS) and 0.41% (VDD); top 2.35% (VSS) and 1.50% (VDD) from the bumps | 031 |
 | CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of the release commit d8310de passed in 72 minutes, beside the release run | 030 |
-| Mutants, sign-off's draw | 85% of all, 70% of control | head 96.7% (control 100%), 29 of 30, top 100% (100%); extra draws on release 1.2's RTL: head `--seed 2` 93.3% (80%), `--seed 3` 90% (100%), top `--seed 2` 90% (90%) | 027, 022 |
+| Mutants, sign-off's draw | 85% of all, 70% of control | head 96.7% (control 100%), 29 of 30, top 100% (100%); extra draws on release 1.2's RTL: head `--seed 2` 93.3% (80%), `--seed 3` 90% (100%), top `--seed 2` 90% (90%) | 031, 022 |
 | Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 027 |
 | Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 380 port checks within 2 ps, the rest named with their cause | 019, 027 |
 | GDS and views rebuilt | the manifest's checksums | every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included | 030 |
-| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), under the release bars | 030 |
+| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), `make signoff` with `--record` | 031 |
 
-Power estimates rest on the derived macro Liberty: the head's sign-off (record 027) gives 37.29 mW, of which 24.06 mW are the 32 macros at full access, and the top's gives 307.11 mW with the eight heads (308.66 mW in release 1.3). The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 027: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
+Power estimates rest on the derived macro Liberty: the head's sign-off (record 031) gives 37.29 mW, of which 24.06 mW are the 32 macros at full access, and the top's gives 306.94 mW with the eight heads (307.11 mW in release 1.5). The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 031: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
 
 The routed head by unit (green rasterizer, yellow gather network, aquamarine quad FIFO, pink lanes, orange self-test, olive trajectory generator, plum packer, blue swath filter and CSR block):
 
