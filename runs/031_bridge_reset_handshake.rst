@@ -236,6 +236,17 @@ views are unchanged::
      - the same
      - the same
 
+The CI rehearsal, ``.ci/run`` with an empty ``HOME`` in a fresh clone of
+commit 9d3fc90 (the final design, before its documents), ran from 02:20 to
+04:05 (105 min) beside the top's sign-off and passed ("ci: every step
+passed"). It rebuilt both layouts and checked the hand-off on them::
+
+    handoff sdc: PASS, 6968 figures in 8 comparisons within 0.5 ps, largest port difference 0.000 ps
+    block lef: PASS, 557 signal pins match the routed DEF in name, layer and rectangle
+    top views: PASS, 533 ports both ways: 239 checks within 2 ps of the flat timing, 819 named with
+      their reason (model within 2 ps of the block's own timing), 6 within the bounds of
+      tests/cases/top_views/named_ports.txt, 2 with no path
+
 The hold buffers did not come back with the balance. ``make hold-trace`` on
 the final layout and on release 1.5's build puts the extra buffers mainly on
 the copy from the pending to the active mesh. Before repair, 281 of its ends

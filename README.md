@@ -55,11 +55,11 @@ Each figure names the run that gave it (records in `runs/`).
 | Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.034 x 309.96 um (282,384 um²), 2.94:1 | 031 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
 | Static IR drop | 0.5% head, 2.5% top (2.25% aimed at) | head 0.43% (VSS) and 0.41% (VDD); top 2.35% (VSS) and 1.50% (VDD) from the bumps | 031 |
-| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of the release commit d8310de passed in 72 minutes, beside the release run | 030 |
+| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of commit 9d3fc90, the final design before its documents, passed in 105 minutes beside the top's sign-off | 031 |
 | Mutants, sign-off's draw | 85% of all, 70% of control | head 96.7% (control 100%), 29 of 30, top 100% (100%); extra draws on release 1.2's RTL: head `--seed 2` 93.3% (80%), `--seed 3` 90% (100%), top `--seed 2` 90% (90%) | 031, 022 |
-| Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 027 |
-| Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 380 port checks within 2 ps, the rest named with their cause | 019, 027 |
-| GDS and views rebuilt | the manifest's checksums | every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included | 030 |
+| Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 031 (CI) |
+| Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 239 port checks within 2 ps, the rest named with their cause | 019, 031 (CI) |
+| GDS and views rebuilt | the manifest's checksums | release 1.5: every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included; not yet repeated for release 1.6 | 030 |
 | Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), `make signoff` with `--record` | 031 |
 
 Power estimates rest on the derived macro Liberty: the head's sign-off (record 031) gives 37.29 mW, of which 24.06 mW are the 32 macros at full access, and the top's gives 306.94 mW with the eight heads (307.11 mW in release 1.5). The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 031: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
