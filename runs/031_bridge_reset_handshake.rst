@@ -47,7 +47,7 @@ Fix
 Both halves are therefore held at the moment the fabric half samples the
 acknowledgement, and both leave reset after it. At 1.35 GHz the port serves
 again at the same edge as before: every case that release 1.5 passed gave the
-same service times to the picosecond.
+same service times, as the test prints them to 0.1 ns.
 
 Bench runs
 ----------
