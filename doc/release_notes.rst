@@ -10,10 +10,12 @@ at any core clock from 200 MHz to 1.35 GHz, and lays out the top again from
 the mended RTL, with its clock spine balanced on the extraction that sign-off
 reads. The head's RTL and layout are those of release 1.5. The reset order
 that release 1.5 asked for at a slow core clock is no longer needed. Every
-figure below comes from ``make signoff`` on the new layout (record 031), which
-gives SIGNOFF PASS at both levels, with the project's checks and flat timing
-passing. The release run, one ``make release`` from a clean clone under the
-release bars, has not been made yet.
+figure below comes from ``make signoff`` on the new layout (record 031). The
+release run (record 032), one ``make release`` from a clean clone of commit
+3478927 with an empty ``build/``, gives SIGNOFF PASS at both levels under the
+release bars with every recorded figure repeated, and the project's checks and
+flat timing pass in it; CI from another clean clone of that commit passed with
+the same hand-off checksums.
 
 What changed
 ~~~~~~~~~~~~
@@ -64,8 +66,8 @@ Figures
    * - Sign-off
      - SIGNOFF PASS at both levels
      - under the release bars: head 29 checks, top 30 checks, both modes
-     - ``make signoff``: head 28 checks, top 29 checks (``--record``); the
-       release run is still to be made
+     - under the release bars: head 29 checks, top 30 checks, both modes
+       (release run of commit 3478927)
    * - Setup slack at SS, 740.7 ps with 22.2 ps uncertainty and 5% OCV
      - 0 ps or more
      - head +10.5 ps, top 0.0 ps (lockup latches), flat timing met
@@ -135,7 +137,6 @@ What integration sees
 Open items
 ~~~~~~~~~~
 
-* The release run under the release bars has not been made.
 * The head's mutant draw leaves one survivor, ``u_raster.g_gate[10]``'s clock
   gate held open, which changes no register's value; the equivalence
   arguments for the surviving mutants are not proved (records 020 and 022).

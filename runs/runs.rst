@@ -425,3 +425,13 @@ sign-off. Each record named in the last column tells the cause and the fix.
      - 0
      - 282,384 (die)
      - 031
+   * - Release run 1.6, both levels from one clean clone under the release bars
+     - head, top
+     - GDS, SIGNOFF PASS
+     - +10.5 head, 0.0 top (sign-off)
+     - 0
+     - +6.1 head, +5.3 top (sign-off)
+     - 0
+     - 0
+     - 28,695 and 282,384 (die)
+     - 032

@@ -1,25 +1,24 @@
 # Miyakodori-PG
 
-**Release 1.6: signed off at both levels by `make signoff`; its release run
-is still to be made.** Release 1.6 mends the reset handshake of the
-clock-domain bridge: the AHB-Lite port now serves again after any reset of
-either domain, in any order, at any `core_clk` from 200 MHz to 1.35 GHz, where
-release 1.5's bridge hung below about 480 MHz unless the fabric reset ended
-last (record 031). The bench test `reset_orders` covers power-on resets in
-every order and core resets alone at core periods from 0.74 to 5 ns, and fails
-on release 1.5's RTL. The top was laid out again from the mended RTL, with
-its clock spine now balanced on the extraction that sign-off reads; the head
-is unchanged. `make signoff` on the final layouts gives SIGNOFF PASS at both
-levels, and the project's checks and flat timing pass (record 031). The
-release run, one `make release` from a clean clone under the release bars,
-has not been made yet, so release 1.5 (commit d8310de) remains the last
-release signed off under the release bars. Open, and listed in the release
-notes: the release run; the head's mutant draw leaves one survivor, a clock
-gate held open, equivalent by argument, and the equivalence arguments are not
-proved; the top's hold repair aims past its margin, and its hold buffers rose
-from 2,247 to 3,094 with the new clock tree; the top's static drop on VSS rose
-to 2.35% of its 2.5% share; the block's model covers functional mode only; and
-the tile macros are the kit's abstracts and stay empty in the GDS.
+**Release 1.6: signed off at both levels under the release bars, from one
+clean `make release` of commit 3478927 (record 032).** Release 1.6 mends the
+reset handshake of the clock-domain bridge: the AHB-Lite port now serves again
+after any reset of either domain, in any order, at any `core_clk` from 200 MHz
+to 1.35 GHz, where release 1.5's bridge hung below about 480 MHz unless the
+fabric reset ended last (record 031). The bench test `reset_orders` covers
+power-on resets in every order and core resets alone at core periods from 0.74
+to 5 ns, and fails on release 1.5's RTL. The top was laid out again from the
+mended RTL, with its clock spine now balanced on the extraction that sign-off
+reads; the head is unchanged. The release run gives SIGNOFF PASS at both
+levels with every recorded figure repeated, and the project's checks and flat
+timing pass in it; CI from another clean clone of the same commit passed with
+the same hand-off checksums. Open, and listed in the release notes: the head's
+mutant draw leaves one survivor, a clock gate held open, equivalent by
+argument, and the equivalence arguments are not proved; the top's hold repair
+aims past its margin, and its hold buffers rose from 2,247 to 3,094 with the
+new clock tree; the top's static drop on VSS rose to 2.35% of its 2.5% share;
+the block's model covers functional mode only; and the tile macros are the
+kit's abstracts and stay empty in the GDS.
 
 Miyakodori-PG is the pattern generator of a direct-imaging writer with eight
 optical heads. It takes fractured convex quadrilaterals from the host on one
@@ -55,12 +54,12 @@ Each figure names the run that gave it (records in `runs/`).
 | Outline | about 3:1; head at most 29,000 um², top at most 286,000 um² | head 100.548 x 285.39 um (28,695 um²), top 911.034 x 309.96 um (282,384 um²), 2.94:1 | 031 |
 | Routing layers | head M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check |
 | Static IR drop | 0.5% head, 2.5% top (2.25% aimed at) | head 0.43% (VSS) and 0.41% (VDD); top 2.35% (VSS) and 1.50% (VDD) from the bumps | 031 |
-| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of commit 9d3fc90, the final design before its documents, passed in 105 minutes beside the top's sign-off | 031 |
+| CI from a clean clone | passes | `.ci/run` with an empty HOME in a fresh clone of commit 3478927, the release commit, passed in 67 minutes beside the release run | 032 |
 | Mutants, sign-off's draw | 85% of all, 70% of control | head 96.7% (control 100%), 29 of 30, top 100% (100%); extra draws on release 1.2's RTL: head `--seed 2` 93.3% (80%), `--seed 3` 90% (100%), top `--seed 2` 90% (90%) | 031, 022 |
-| Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 031 (CI) |
-| Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 239 port checks within 2 ps, the rest named with their cause | 019, 031 (CI) |
-| GDS and views rebuilt | the manifest's checksums | release 1.5: every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included; not yet repeated for release 1.6 | 030 |
-| Sign-off | SIGNOFF PASS at both levels | head SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks), `make signoff` with `--record` | 031 |
+| Hand-off SDC | loads alone, port slacks within 0.5 ps of the project's SDC | 0.000 ps largest difference, both levels, SS and FF, both modes | 032 (CI) |
+| Block LEF and timing model | pins as routed; ports within 2 ps of flat timing, or named | 557 signal pins match the DEF; 239 port checks within 2 ps, the rest named with their cause | 019, 032 (CI) |
+| GDS and views rebuilt | the manifest's checksums | every file of the manifest with the same checksums in the release run and the CI rehearsal, two checkouts, the top's parasitics and the block's LEF and models included | 032 |
+| Sign-off | SIGNOFF PASS at both levels | under the release bars: head SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), release run of commit 3478927 | 032 |
 
 Power estimates rest on the derived macro Liberty: the head's sign-off (record 031) gives 37.29 mW, of which 24.06 mW are the 32 macros at full access, and the top's gives 306.94 mW with the eight heads (307.11 mW in release 1.5). The pictures in `runs/pictures` are made by `make pictures` from the layouts of record 031: the routed levels with each unit's cells in its own colour, the macros and the clock wires, and the supply grid hidden, and the top's routing demand at global route (`miyakodori_pg_congestion.png`).
 
@@ -127,8 +126,8 @@ the hold and setup repair of each level's layout.
 ## Hand-off
 
 To build the hand-off views, run `make release` from a clean checkout, which
-runs `make signoff` under the release bars and then `make handoff` (154 min in
-release run 1.5, record 030, beside a CI run, most of it the two levels' sign-off runs; 69 min in release run 1.4, record 028). `make handoff`
+runs `make signoff` under the release bars and then `make handoff` (67 min in
+release run 1.6, record 032, beside a CI run, most of it the two levels' sign-off runs; 154 min in release run 1.5, record 030, also beside CI). `make handoff`
 alone builds both levels' layouts first if they are missing, without signing
 them off. It writes these files into `build/handoff/`, and `MANIFEST` there
 lists each one with the step that generated it, the commit and its SHA-256.
